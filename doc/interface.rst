@@ -1,0 +1,191 @@
+=============================
+Jaleo-NR interface
+=============================
+
+This document gives what is seen at the ports and registers of Jaleo-NR, fully enough to verify the block from it.
+The function behind the ports is given in the Jaleo-NR specification.
+
+1. Ports
+========
+
+The ports are grouped by interface in the following table. Stream ports are timed on ``core_clk``, AHB-Lite ports
+and ``irq`` on ``hclk``.
+
+====================  =====  ========  ==========  ========================================================
+Port                  Dir    Width     Clock       Description
+====================  =====  ========  ==========  ========================================================
+``core_clk``          in     1                     Core clock, 1.125 GHz
+``core_rst_n``        in     1                     Core reset, active low, asynchronous assertion
+``hclk``              in     1                     Fabric clock, 400 MHz
+``hresetn``           in     1         hclk        Fabric reset, active low, synchronous
+``s_axis_tvalid``     in     1         core_clk    Input stream valid
+``s_axis_tready``     out    1         core_clk    Input stream ready
+``s_axis_tdata``      in     64        core_clk    Two bins, bin 2k in bits 31:0
+``s_axis_tuser``      in     2         core_clk    Stream number
+``s_axis_tlast``      in     1         core_clk    Beat 127 of a frame
+``m_axis_tvalid``     out    1         core_clk    Output stream valid
+``m_axis_tready``     in     1         core_clk    Output stream ready
+``m_axis_tdata``      out    64        core_clk    Two bins, as the input
+``m_axis_tuser``      out    2         core_clk    Stream number
+``m_axis_tlast``      out    1         core_clk    Beat 127 of a frame
+``hsel``              in     1         hclk        AHB-Lite slave select
+``haddr``             in     17        hclk        Byte address
+``htrans``            in     2         hclk        Transfer type
+``hwrite``            in     1         hclk        Write
+``hsize``             in     3         hclk        Transfer size, 32 bits only (2)
+``hwdata``            in     32        hclk        Write data
+``hready``            in     1         hclk        Previous transfer done
+``hrdata``            out    32        hclk        Read data
+``hreadyout``         out    1         hclk        Transfer done
+``hresp``             out    1         hclk        Error response
+``irq``               out    1         hclk        Interrupt, level, active high
+``scan_en``           in     1         both        Scan shift enable
+``test_mode``         in     1         both        Test mode
+``scan_in``           in     24        both        Scan chain inputs
+``scan_out``          out    24        both        Scan chain outputs, low while scan_en is low
+====================  =====  ========  ==========  ========================================================
+
+2. Streams
+==========
+
+2.1 Input
+---------
+
+A frame is 128 beats of one stream, in bin order, with TLAST on beat 127 and the same TUSER on every beat. Bin 2k is
+in bits 31:0 and bin 2k + 1 in bits 63:32 of beat k, each with the real part in the low 16 bits. ``s_axis_tready``
+may fall while ``s_axis_tvalid`` is high. A frame of stream s is accepted when its slot is free and ``run`` is 1.
+
+The outcomes at the input are given in the following table.
+
+===========================================  =================================================================
+Case                                         Outcome
+===========================================  =================================================================
+First beat of stream s while slot s is busy  ``s_axis_tready`` stays low until the slot is free. Beats of other
+                                             streams behind it wait too.
+First beat while ``run`` is 0                ``s_axis_tready`` stays low until ``run`` is 1.
+TLAST before beat 127                        The frame is dropped with that beat. IRQ_STATUS.frame_error[s]
+                                             is set and the slot is free again.
+No TLAST on beat 127                         The frame is dropped. The following beats are discarded up to and
+                                             including the next beat with TLAST. frame_error[s] is set.
+TUSER changes within a frame                 The frame of the first beat's stream is dropped. The following
+                                             beats are discarded up to and including the next beat with TLAST.
+                                             frame_error is set for the first beat's stream.
+Core reset                                   ``s_axis_tready`` is low during the reset. A frame in flight is
+                                             dropped, and the next beat after the reset is taken as a first beat.
+===========================================  =================================================================
+
+A dropped frame changes no history, state or frame counter.
+
+2.2 Output
+----------
+
+The output sends whole frames in queue order, 128 beats each, as the input. ``m_axis_tvalid`` holds its beat until
+``m_axis_tready`` is high. Back-pressure of any length is allowed. It holds the MAC array between head sweeps and
+delays the frames behind. A core reset drops the frame being sent, and ``m_axis_tvalid`` is low during the reset and
+until the next frame is ready.
+
+3. AHB-Lite
+===========
+
+The slave accepts 32-bit single transfers and bursts (hsize 2). IDLE and BUSY transfers get a zero-wait OKAY. Other
+sizes and addresses outside the map get a two-cycle ERROR. Register accesses have no wait state. Memory accesses
+wait until the core has completed them. During ``hresetn`` no transfer is accepted and ``hreadyout`` is high.
+
+3.1 Memory map
+--------------
+
+The address space is given in the following table.
+
+=====================  ==================  ================================================================
+Address                Region              Access
+=====================  ==================  ================================================================
+0x00000 to 0x0DFFF     Weight image        Row r at 32r, word i at 32r + 4i (bits 32i + 31 to 32i)
+0x0E000 to 0x0FFFF     Reserved            ERROR
+0x10000 to 0x107FF     State memory        Word w at 0x10000 + 8w, low half at +0, high half at +4
+0x10800 to 0x17FFF     Reserved            ERROR
+0x18000 to 0x1801F     Registers           Section 4
+0x18020 to 0x1FFFF     Reserved            Reads 0, writes ignored, OKAY
+=====================  ==================  ================================================================
+
+A write to word 0 to 6 of a weight row, or to the low half of a state word, goes into the staging register and
+completes with no wait state. A write to word 7 of a weight row, or to the high half of a state word, writes the
+whole row or word (staging and the written data) into the memory, and completes once the core has taken the data.
+A row is therefore written with word 7 last. A read returns the addressed 32 bits of the row or word read from
+memory at that time.
+
+3.2 Outcomes on shared resources
+--------------------------------
+
+The following table gives the outcome where requests meet.
+
+=============================================  ================================================================
+Case                                           Outcome
+=============================================  ================================================================
+Weight write or read while frames run          Allowed. The access waits for a cycle in which the sequencer does
+                                               not use that bank. Whether a frame in process uses the old or the
+                                               new row is free. Weights should be changed with ``run`` at 0 and
+                                               STATUS.busy at 0.
+State memory access while frames run           Allowed. The access takes a cycle in which the core does not use
+                                               the memory. The order against the core's own accesses is free.
+Memory access during a core reset              ERROR response. A memory access in flight when the core reset is
+                                               asserted completes with ERROR, and a write may or may not be done.
+Register access during a core reset            Served as usual.
+First transfer after ``hresetn`` rises         Accepted and served.
+First transfer after ``core_rst_n`` rises      Memory accesses are served as soon as STATUS.core_reset reads 0.
+Restart of stream s                            CTRL.restart[s] stays 1 until the counter is cleared, which is in
+                                               the first cycle in which slot s is empty.
+=============================================  ================================================================
+
+4. Registers
+============
+
+The registers are 32 bits wide. Undefined bits read 0. The register map is given in the following table.
+
+==========  ==============  ======  ============  =============================================================
+Offset      Name            Access  Reset         Fields
+==========  ==============  ======  ============  =============================================================
+0x18000     CTRL            RW      0x00000000    run (0), restart[3:0] (7:4)
+0x18004     STATUS          RO      see fields    busy (0), core_reset (1), slot_busy[3:0] (7:4)
+0x18008     IRQ_STATUS      RW1C    0x00000000    frame_done[3:0] (3:0), frame_error[3:0] (7:4)
+0x1800C     IRQ_ENABLE      RW      0x00000000    Enable of each IRQ_STATUS bit
+0x18010     SHIFT           RW      0x00080808    shift_dense (4:0), shift_gru (12:8), shift_head (20:16)
+0x18014     INFO            RO      see fields    LANES (7:0), SCAN_CHAINS (15:8), version 1 (23:16)
+==========  ==============  ======  ============  =============================================================
+
+CTRL.run enables the acceptance and processing of new frames. With run at 0 the core finishes the frames it holds
+and accepts no new frame. Writing 1 to CTRL.restart[s] requests a restart of stream s. The bit reads 1 until the
+core has cleared the frame counter, and writing 0 has no effect.
+
+STATUS.busy is 1 while the core holds a frame (a slot is busy). STATUS.core_reset is 1 while the core domain is in
+reset, as seen through a synchronizer. STATUS.slot_busy shows the slots. These status bits lag the core by up to
+three ``hclk`` cycles.
+
+IRQ_STATUS.frame_done[s] is set when the last beat of a frame of stream s has been sent, and frame_error[s] when a
+frame of stream s was dropped. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are
+both set. An event that occurs in the cycle of the clearing write leaves the bit set.
+
+SHIFT holds the requantization shifts. It is read by the core at the start of every layer and should be changed only
+while no frame is processed.
+
+5. Reset behaviour
+==================
+
+A reset of one domain alone leaves the other working. The following table gives the state after each reset.
+
+===================  ===================================================================================
+Reset                Effect
+===================  ===================================================================================
+``core_rst_n``       Frames in flight dropped, slots and queue empty, frame counters cleared. Stream ports
+                     accept no transfer during the reset. Registers unchanged. Memory accesses return ERROR.
+                     Pending restarts complete.
+``hresetn``          Registers at reset values, so run is 0 and no interrupt is pending. The core finishes
+                     the frame in progress and accepts no new frame. Memory contents are unchanged, and a memory
+                     write in flight is either done whole or not done.
+===================  ===================================================================================
+
+6. Test
+=======
+
+In the shift mode (test_mode and scan_en high) each ``scan_in[i]`` feeds chain i and ``scan_out[i]`` gives its last
+flop. Chains hold at most 400 flops and never mix the two clocks. Clock gates pass the clock while scan_en is high.
+In test mode ``core_rst_n`` drives the core reset directly.

@@ -1,0 +1,337 @@
+=================================
+Jaleo-NR specification
+=================================
+
+Jaleo-NR is the deep-filtering noise-reduction engine of a hearing-assist earbud SoC. One instance serves four audio
+streams: two hearing-assist beams (streams 0 and 1), the call uplink (stream 2) and the call downlink (stream 3). Every
+2 ms the audio DSP sends each stream a frame of 256 complex bins over a 64-bit AXI4-Stream. The block computes 96
+features from the frame, runs a small recurrent network on them, and returns the frame with interpolated band gains
+applied to bins 32 to 255 and an order-5 complex deep filter applied to bins 0 to 31. The core runs at 1.125 GHz on
+``core_clk``. Configuration and weight loading use AHB-Lite on the 400 MHz fabric clock ``hclk``.
+
+The ports, registers and memory map, and the outcome wherever requests meet on one resource, are given in the
+interface description (Jaleo-NR interface, sections 1 to 6). The C reference model in ``model/`` follows this
+specification bit for bit.
+
+1. Data flow
+============
+
+A frame enters on the input stream, two bins a beat, and is written into the frame buffer slot of its stream. The
+feature stage reads the bins as they arrive and writes 96 INT8 features into the state memory. When the last beat
+is in and the features are written, the frame joins the sequencer's queue. The sequencer runs the four layers of the
+network on the MAC array, one weight row a cycle, with the activation unit between layers. The gain head gives 32
+band gains and the deep-filter head gives five complex taps for each of bins 0 to 31. The output then reads the
+frame back, applies the deep filter to bins 0 to 31 and the interpolated gains to bins 32 to 255, and sends the
+frame on the output stream. The slot of the frame is free after its last output beat.
+
+The units are listed in the following table.
+
+======  ==================  ========================================  ============================================
+ID      Unit                Modules                                   Function
+======  ==================  ========================================  ============================================
+JN-1    Stream input        ``stream_in``                             Receive, framing checks, frame buffer port
+JN-2    Feature stage       ``feature_stage``                         Band powers, log2, normalized spectra
+JN-3    MAC array           ``mac_array``, ``mac_lane``,              LANES INT8 lanes, weight bus, broadcast
+                            ``weight_bus``
+JN-4    Activation unit     ``act_unit``                              Requantization, sigmoid, tanh, GRU update
+JN-5    Gain stage          ``gain_stage``                            Gain interpolation and multiply
+JN-6    Deep filter         ``deep_filter``                           Order-5 complex filter, history shift
+JN-7    Stream output       ``stream_out``                            Transmit, ordering, back-pressure
+JN-8    Sequencer           ``sequencer``                             Frame queue, sweeps, state memory port
+JN-9    Host interface      ``ahb_regs``, ``weight_loader``           AHB-Lite slave, registers, handshakes
+JN-10   Infrastructure      ``reset_sync``, ``sync_2ff``,             Wrappers of synchronizers, clock gates and
+                            ``clock_gate``, ``sram_*``                SRAMs
+======  ==================  ========================================  ============================================
+
+2. Number formats and shared arithmetic
+=======================================
+
+2.1 Formats
+-----------
+
+The formats below are used throughout. A value in Qm.n has n fraction bits.
+
+=====================  ======================  =========================================
+Quantity               Format                  Range
+=====================  ======================  =========================================
+Input and output bin   two signed 16-bit       real part in the low half of 32 bits
+Feature                signed 8-bit            -128 to 127
+Pre-activation         signed 16-bit, Q3.12    -8.0 to 8.0
+Dense output, DF tap   signed 8-bit, Q0.7      tanh output
+Gate, band gain        unsigned 8-bit, Q0.8    0 to 255 (255 stands for 1 - 1/256)
+GRU state              signed 16-bit, Q0.15    stored in the state memory
+Weight                 signed 8-bit            any
+Bias                   signed 32-bit           any
+Accumulator            signed 32-bit           wraps, never reached by 128 products
+=====================  ======================  =========================================
+
+2.2 Requantization
+------------------
+
+Every requantization rounds half away from zero and then saturates. For a shift s, ``round_shift(v, s)`` is v when s
+is 0. Otherwise it is ``(v + 2^(s-1)) >> s`` for v of at least 0, and ``-((-v + 2^(s-1)) >> s)`` for negative v. The
+sum of an accumulator and its bias is formed exactly (33 bits) before the shift. ``sat16`` and ``sat8`` clamp to the
+signed 16-bit and 8-bit ranges. The functions ``round_shift``, ``sat16``, ``sat8``, ``tanh8``, ``tanh16`` and
+``sigmoid8`` of ``jaleo_pkg`` are the reference, and the C model has the same functions.
+
+Three shifts are set in the SHIFT register: ``shift_dense`` for the input layer, ``shift_gru`` for the GRU and
+``shift_head`` for both heads. The pre-activation of an output with accumulator a and bias b is
+``p = sat16(round_shift(a + b, shift))``.
+
+2.3 Activations
+---------------
+
+Both activations are piecewise linear in the magnitude m = abs(p) of a Q3.12 pre-activation (m up to 32768).
+
+The magnitude of tanh in Q0.12 is m below 2048, ``1024 + (m >> 1)`` below 6144, and 4096 above. With the sign of p
+applied, ``tanh8`` is ``sat8(round_shift(t, 5))`` (Q0.7) and ``tanh16`` is ``sat16(t << 3)`` (Q0.15).
+
+The upper branch of sigmoid in Q0.12 is ``2048 + (m >> 2)`` below 4096, ``3072 + ((m - 4096) >> 3)`` below 12288,
+and 4096 above. For negative p the level is 4096 minus that value. ``sigmoid8`` is ``(level + 8) >> 4`` clamped to
+255.
+
+3. Feature stage
+================
+
+3.1 Band powers
+---------------
+
+The power of bin b is ``P[b] = re^2 + im^2``, an unsigned 32-bit value (at most 2^31). The 32 bands have the
+following first bins, and band 31 ends at bin 255. Every band starts on an even bin, so both bins of a beat fall in
+one band.
+
+=========  =================================================================================
+Bands      First bin
+=========  =================================================================================
+0 to 15    0, 2, 4, 6, 8, 10, 12, 14, 16, 18, 20, 22, 24, 28, 32, 36
+16 to 31   40, 44, 50, 56, 64, 72, 82, 92, 104, 116, 130, 146, 164, 184, 206, 230
+=========  =================================================================================
+
+The band energy E[k] is the exact sum of P over the band (at most 2^36, held in 40 bits).
+
+3.2 Log compression
+-------------------
+
+For E of at least 1, let m be the position of its most significant one (floor of log2 E) and f the two bits below
+it: ``(E >> (m - 2)) & 3`` for m of at least 2, ``(E & 1) << 1`` for m equal to 1, and 0 for m equal to 0. The log
+value is ``L = 4m + f``, and L is 0 for E equal to 0. Feature k (0 to 31) is ``sat8(L - 64)``.
+
+3.3 Normalized spectra
+----------------------
+
+Let M be the largest of abs(re) and abs(im) over bins 0 to 31 (at most 32768). The block shift is 0 when M is at most
+127, and otherwise the bit length of M minus 7 (9 for M equal to 32768). Features 32 + 2b and 33 + 2b are
+``sat8(round_shift(re[b], shift))`` and ``sat8(round_shift(im[b], shift))`` for b from 0 to 31.
+
+The feature stage tracks M while beats 0 to 15 arrive, and then reads words 0 to 7 of the slot back from the frame
+buffer to normalize them. The 96 features of stream s are written into state memory words ``0x40 + 12s`` to
+``0x4B + 12s``, feature i in byte ``i mod 8`` of word ``i / 8``.
+
+4. Network
+==========
+
+4.1 Layers
+----------
+
+The network has an input dense layer (96 to 64, tanh), one GRU of 64 units, a gain head (64 to 32, sigmoid) and a
+deep-filter head (64 to 320, tanh). It has 53,248 weights and 672 biases. The input x is the feature vector.
+
+========================  ===========================================================================
+Output                    Definition
+========================  ===========================================================================
+Dense a[u]                ``tanh8(sat16(round_shift(W_d[u] . x + b_d[u], shift_dense)))``
+Reset gate r[u]           ``sigmoid8(sat16(round_shift(W_ir[u] . a + W_hr[u] . h8 + b_r[u], shift_gru)))``
+Update gate z[u]          ``sigmoid8(sat16(round_shift(W_iz[u] . a + W_hz[u] . h8 + b_z[u], shift_gru)))``
+Candidate input part      ``xn[u] = sat16(round_shift(W_in[u] . a + b_in[u], shift_gru))``
+Candidate recurrent part  ``hn[u] = sat16(round_shift(W_hn[u] . h8 + b_hn[u], shift_gru))``
+Candidate n[u]            ``tanh16(sat16(xn[u] + round_shift(r[u] * hn[u], 8)))``
+New state h'[u]           ``sat16(n[u] + round_shift(z[u] * (h[u] - n[u]), 8))``
+Gain g[j]                 ``sigmoid8(sat16(round_shift(W_g[j] . h8' + b_g[j], shift_head)))``, j 0 to 31
+DF tap t[j]               ``tanh8(sat16(round_shift(W_f[j] . h8' + b_f[j], shift_head)))``, j 0 to 319
+========================  ===========================================================================
+
+The state h of a stream is 16 bits. The MAC array sees ``h8[u] = sat8(round_shift(h[u], 8))``, and the heads see
+h8' from the new state. The state of a stream reads as zero until its first frame has written it. Tap j of the
+deep-filter head belongs to bin ``j / 10``, tap index ``(j mod 10) / 2``, real part for even j and imaginary part for
+odd j.
+
+4.2 Sweeps
+----------
+
+The MAC array works in sweeps. A sweep streams one input vector past the lanes, one element a cycle, and each busy
+lane accumulates one output. The accumulator loads the product on the first cycle of a dot product and adds it on
+the others, so sweeps run back to back. The tasks of each layer are given to lanes in order, task ``s * LANES + l``
+to lane l in sweep s, and the last sweep of a layer may leave lanes idle.
+
+==========  =======  ===========================================  ===============================================
+Layer       Tasks    Task t                                       Sweep input, cycle c
+==========  =======  ===========================================  ===============================================
+Dense       64       output a[t]                                  x[c], c 0 to 95
+GRU         192      r[t] (t < 64), z[t-64] (t < 128), candidate  a[c] for c < 64, h8[c-64] for c from 64 to 127
+                     pair of unit t-128
+Heads       352      g[t] (t < 32), DF tap t-32                   h8'[c], c 0 to 63
+==========  =======  ===========================================  ===============================================
+
+A candidate lane restarts its accumulator at cycle 64, so that its input part ends at cycle 63 and its recurrent
+part at cycle 127. The cycles of one frame are given in the following table for the accepted lane counts.
+
+=======  ======  =====  =====  =========  ===========  =======  ==================
+LANES    Dense   GRU    Heads  MAC total  Other (est.)  Frame    53,000 / LANES + 450
+=======  ======  =====  =====  =========  ===========  =======  ==================
+32       192     768    704    1,664      290          1,954    2,106
+28       288     896    832    2,016      290          2,306    2,343
+24       288     1,024  960    2,272      290          2,562    2,658
+=======  ======  =====  =====  =========  ===========  =======  ==================
+
+The other cycles are the 84 bias rows, the drains between layers, the state update and the pipeline fill.
+
+4.3 Weight image
+----------------
+
+The weight image is a stream of INT8 weights in sweep order, packed 32 to a 256-bit row with no padding, weight k in
+byte ``k mod 32`` of row ``k / 32``. For each sweep in turn, for each cycle c, it holds the weight of every busy lane
+in lane order. The 53,248 weights fill rows 0 to 1,663 at any lane count. At 32 lanes one row is exactly one cycle's
+weights. Below 32 lanes a two-row window advances by the number of busy lanes each cycle.
+
+The biases follow as 84 rows from row 1,664, bias k in bits ``32(k mod 8) + 31`` to ``32(k mod 8)`` of row
+``1664 + k / 8``. Their order is independent of the lane count.
+
+=============  =====================================================
+Bias index k   Bias
+=============  =====================================================
+0 to 63        ``b_d[k]``
+64 to 127      ``b_r[k - 64]`` (input and recurrent biases summed)
+128 to 191     ``b_z[k - 128]`` (summed likewise)
+192 to 255     ``b_in[k - 192]``
+256 to 319     ``b_hn[k - 256]``
+320 to 351     ``b_g[k - 320]``
+352 to 671     ``b_f[k - 352]``
+=============  =====================================================
+
+Row r of the image lies in weight bank ``r / 256`` at address ``r mod 256``. The seven banks hold 1,792 rows, of
+which 1,748 are used.
+
+5. Gain stage
+=============
+
+Bin b from 32 to 255 lies in band k (section 3.1), whose first bin is e and width w. Its interpolation weight is
+``alpha = ((b - e) * 256) / w`` (integer division), and its gain is
+``G = round_shift(g[k] * (256 - alpha) + g[k+1] * alpha, 8)`` with ``g[32] = g[31]``. The output bin is
+``sat16(round_shift(re * G, 8))`` and ``sat16(round_shift(im * G, 8))``.
+
+6. Deep filter
+==============
+
+For bin b from 0 to 31 of a frame of stream s, with X0 the current bin and X1 to X4 the same bin of the four
+previous frames of that stream, the output is
+
+``Y = sum over k of H[k] * X[k]`` (complex), with ``H[k] = t[10b + 2k] + i t[10b + 2k + 1]``.
+
+The real part is ``sum(Hr * Xr - Hi * Xi)`` and the imaginary part ``sum(Hr * Xi + Hi * Xr)``, both formed exactly
+(at most 28 bits), and each output part is ``sat16(round_shift(sum, 7))``. One complex tap is applied per cycle, so
+a bin takes five cycles.
+
+X[k] of a stream reads as zero for k greater than the number of frames of that stream completed since its frame
+counter was last cleared (section 9.3). The history word of bins 2m and 2m + 1 of stream s is at address
+``16s + m``, and holds X1 to X4 of both bins.
+
+=============  =====================================
+Bits           Content
+=============  =====================================
+32k + 31:32k   X(k+1) of bin 2m, k 0 to 3
+128 + 32k...   X(k+1) of bin 2m + 1, k 0 to 3
+=============  =====================================
+
+Each history word is read once and written back shifted exactly once per frame of its stream: the new word holds
+X0 to X3. The current bins come from the frame buffer.
+
+7. Output order
+===============
+
+A frame is sent as 128 beats in bin order, bins 2k and 2k + 1 in beat k with the real part in the low half of each
+32 bits. Beats 0 to 15 carry the deep-filter output and beats 16 to 127 the gain output. TUSER carries the stream and
+TLAST marks beat 127. Frames are sent in the order in which they entered the queue, one frame at a time.
+
+8. Schedule and throughput
+==========================
+
+The sequencer takes frames from its queue in order. For each it runs the dense layer, the GRU and the heads. The
+first head sweep of a frame waits until the output has sent the last beat of the previous frame, and every head
+sweep waits until the deep filter's tap buffer has room for the taps of that sweep. The tap buffer holds the taps of
+two sweeps. Output back-pressure therefore holds the MAC array between sweeps, never in one, and frames of other
+streams wait in their slots.
+
+Each stream has one slot, freed by its last output beat. The sustained workload sends the four streams in rotation.
+The latency from a stream's last input beat to its last output beat is at most 2,400 cycles at 32 lanes (2,900 at
+24) when the frame finds the engine idle. The steady interval between frame completions is at most
+``53,000 / LANES + 450`` cycles.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. The SDC clock names equal the port names.
+
+============  ===========  ============  ============================  =====================================
+Clock         Functional   Scan shift    Uncertainty (setup, hold)     Domain
+============  ===========  ============  ============================  =====================================
+core_clk      0.889 ns     5.0 ns        27 ps, 8 ps                   Datapath, sequencer, all SRAMs
+hclk          2.5 ns       5.0 ns        75 ps, 8 ps                   AHB-Lite, registers, weight staging
+============  ===========  ============  ============================  =====================================
+
+9.2 Resets
+----------
+
+``core_rst_n`` is asserted asynchronously and released through the two-stage ``reset_sync``. These two stages are
+the only flops with an asynchronous reset and the only flops outside the scan chains. In test mode the reset pin
+drives the core reset tree directly. ``hresetn`` is released by the system on an ``hclk`` edge and is taken as a
+synchronous input, so the first transfer after its release is accepted. All other flops have a synchronous reset or
+none. A register group with a reset behind a clock gate has the reset in the gate's enable.
+
+A core reset drops the frames in flight, empties the slots and the queue, and clears the frame counters, so the GRU
+state and the history read as zero again. ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and
+AHB accesses to the weight banks and the state memory return ERROR. The registers keep their values.
+
+A fabric reset returns the registers to their reset values and clears ``run``. The core finishes the frame in
+progress and accepts no new frame. AHB transfers are not accepted during ``hresetn``.
+
+Handshakes between the domains are four-phase (level request, level acknowledge). A reset clears only the request,
+acknowledge and state flops of a handshake. The data that a request or acknowledge qualifies (staging address and
+data, read-return data) has no reset and holds until the handshake closes.
+
+9.3 Frame counters and stream restart
+-------------------------------------
+
+Each stream has a frame counter that counts completed frames and saturates at 4. It is cleared by a core reset and
+by a restart of that stream. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
+so its next frame starts with zero taps and a zero GRU state while the other streams run on.
+
+9.4 Modes
+---------
+
+The modes are ``func`` (scan_en and test_mode low) and ``shift`` (test_mode high, both clocks at 200 MHz). Timing is
+signed off at SS 0.63 V 100 C for setup and at FF for hold, with 5% OCV and a 10% derate on the SRAMs, whose
+Liberty is typical only.
+
+10. Memories
+============
+
+The ten macros are ASAP7 fakeram views, each behind a wrapper. All are single-port with one cycle of read latency.
+The read data of a cycle that writes is not used.
+
+=====================  ======================  ==========  ========================================================
+Instance               Macro                   Words x     Contents
+                                               bits
+=====================  ======================  ==========  ========================================================
+``g_wbank[0..6]``      ``fakeram7_256x256``    256 x 256   Weight image rows and bias rows
+``u_frame_buf``        ``fakeram_256x128``     256 x 128   Current frame of each stream, 64 words a stream
+``u_history``          ``fakeram7_64x256``     64 x 256    Four past frames of bins 0 to 31, 16 words a stream
+``u_state_mem``        ``fakeram_256x64``      256 x 64    GRU states, features, working values
+=====================  ======================  ==========  ========================================================
+
+The frame buffer word ``64s + w`` holds bins 4w to 4w + 3 of stream s, bin 4w + i in bits ``32i + 31`` to ``32i``.
+The state memory holds the GRU state of stream s in words ``16s`` to ``16s + 15`` (unit u in bits ``16(u mod 4) + 15``
+to ``16(u mod 4)`` of word ``16s + u / 4``), the features in words 0x40 to 0x6F, and the working values of the frame
+in process in words 0x70 to 0xFF. SRAM contents are never assumed at power-up.
