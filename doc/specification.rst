@@ -83,8 +83,9 @@ Three shifts are set in the SHIFT register: ``shift_dense`` for the input layer,
 
 Both activations are piecewise linear in the magnitude m = abs(p) of a Q3.12 pre-activation (m up to 32768).
 
-The magnitude of tanh in Q0.12 is m below 2048, ``1024 + (m >> 1)`` below 6144, and 4096 above. With the sign of p
-applied, ``tanh8`` is ``sat8(round_shift(t, 5))`` (Q0.7) and ``tanh16`` is ``sat16(t << 3)`` (Q0.15).
+The magnitude of tanh in Q0.12 is m below 2048, ``1024 + (m >> 1)`` below 6144, and 4096 above. The sign of p is
+applied to it before rounding and saturation, giving t. ``tanh8`` is ``sat8(round_shift(t, 5))`` (Q0.7) and
+``tanh16`` is ``sat16(t << 3)`` (Q0.15), so a negative full scale gives -128 and -32768.
 
 The upper branch of sigmoid in Q0.12 is ``2048 + (m >> 2)`` below 4096, ``3072 + ((m - 4096) >> 3)`` below 12288,
 and 4096 above. For negative p the level is 4096 minus that value. ``sigmoid8`` is ``(level + 8) >> 4`` clamped to
@@ -175,13 +176,13 @@ Heads       352      g[t] (t < 32), DF tap t-32                   h8'[c], c 0 to
 A candidate lane restarts its accumulator at cycle 64, so that its input part ends at cycle 63 and its recurrent
 part at cycle 127. The cycles of one frame are given in the following table for the accepted lane counts.
 
-=======  ======  =====  =====  =========  ===========  =======  ==================
+=======  ======  =====  =====  =========  ============  =======  ====================
 LANES    Dense   GRU    Heads  MAC total  Other (est.)  Frame    53,000 / LANES + 450
-=======  ======  =====  =====  =========  ===========  =======  ==================
-32       192     768    704    1,664      290          1,954    2,106
-28       288     896    832    2,016      290          2,306    2,343
-24       288     1,024  960    2,272      290          2,562    2,658
-=======  ======  =====  =====  =========  ===========  =======  ==================
+=======  ======  =====  =====  =========  ============  =======  ====================
+32       192     768    704    1,664      290           1,954    2,106
+28       288     896    832    2,016      290           2,306    2,343
+24       288     1,024  960    2,272      290           2,562    2,658
+=======  ======  =====  =====  =========  ============  =======  ====================
 
 The other cycles are the 84 bias rows, the drains between layers, the state update and the pipeline fill.
 
@@ -189,7 +190,7 @@ The other cycles are the 84 bias rows, the drains between layers, the state upda
 ----------------
 
 The weight image is a stream of INT8 weights in sweep order, packed 32 to a 256-bit row with no padding, weight k in
-byte ``k mod 32`` of row ``k / 32``. For each sweep in turn, for each cycle c, it holds the weight of every busy lane
+byte ``k mod 32`` of row ``k / 32``. The dense layer comes first, then the GRU, then the heads. For each sweep in turn, for each cycle c, it holds the weight of every busy lane
 in lane order. The 53,248 weights fill rows 0 to 1,663 at any lane count. At 32 lanes one row is exactly one cycle's
 weights. Below 32 lanes a two-row window advances by the number of busy lanes each cycle.
 
@@ -228,19 +229,21 @@ previous frames of that stream, the output is
 ``Y = sum over k of H[k] * X[k]`` (complex), with ``H[k] = t[10b + 2k] + i t[10b + 2k + 1]``.
 
 The real part is ``sum(Hr * Xr - Hi * Xi)`` and the imaginary part ``sum(Hr * Xi + Hi * Xr)``, both formed exactly
-(at most 28 bits), and each output part is ``sat16(round_shift(sum, 7))``. One complex tap is applied per cycle, so
+(under 2^27), and each output part is ``sat16(round_shift(sum, 7))``. One complex tap is applied per cycle, so
 a bin takes five cycles.
 
 X[k] of a stream reads as zero for k greater than the number of frames of that stream completed since its frame
 counter was last cleared (section 9.3). The history word of bins 2m and 2m + 1 of stream s is at address
 ``16s + m``, and holds X1 to X4 of both bins.
 
-=============  =====================================
-Bits           Content
-=============  =====================================
-32k + 31:32k   X(k+1) of bin 2m, k 0 to 3
-128 + 32k...   X(k+1) of bin 2m + 1, k 0 to 3
-=============  =====================================
+The layout of a history word is given in the following table, for k from 0 to 3.
+
+=========================  ==========================
+Bits                       Content
+=========================  ==========================
+32k + 31 to 32k            X(k+1) of bin 2m
+128 + 32k + 31 to 128+32k  X(k+1) of bin 2m + 1
+=========================  ==========================
 
 Each history word is read once and written back shifted exactly once per frame of its stream: the new word holds
 X0 to X3. The current bins come from the frame buffer.
@@ -305,7 +308,8 @@ data, read-return data) has no reset and holds until the handshake closes.
 -------------------------------------
 
 Each stream has a frame counter that counts completed frames and saturates at 4. It is cleared by a core reset and
-by a restart of that stream. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
+by a restart of that stream. The counter alone hides the old history and GRU state: past frames beyond the count
+read as zero, and the GRU state reads as zero while the count is 0. Neither memory is cleared. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
 so its next frame starts with zero taps and a zero GRU state while the other streams run on.
 
 9.4 Modes

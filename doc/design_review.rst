@@ -1,0 +1,72 @@
+===========================
+Jaleo-NR design review
+===========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every finding was shown with a failing case. The plan was then changed as the table gives.
+
+1. Findings
+===========
+
+The findings, their fixes and the tests or runs that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - Below 32 lanes the frame misses its cycle bound and the weight image overflows. With one layer a pass, 24 lanes need 2,464 MAC cycles (2,754 with overhead, bound 2,658), and padded rows need 1,932 of 1,792.
+     - High
+     - Sweep schedule. The GRU gates share sweeps over [a; h8] with a candidate restart at cycle 64, both heads share sweeps, and the image is stored unpadded in sweep order (specification, section 4).
+     - Workload run (FIGURE frame_cycles and latency_cycles against the goals), and ``make model-test`` at 24, 28 and 32 lanes
+   * - RV-2
+     - One stream sent back to back cannot give both figures. One slot a stream makes its period input + compute + output tail, about 2,194 cycles, over the bound.
+     - Medium
+     - The sustained workload sends the four streams in rotation. frame_cycles is the steady interval between completions, latency_cycles the worst over frames that found the engine idle.
+     - Workload run and its FIGURE lines
+   * - RV-3
+     - A new call on stream 2 starts with the old call's history and GRU state, since only a core reset clears the frame counters and that also disturbs the beams.
+     - Medium
+     - Restart bit per stream, which clears that stream's frame counter once its slot is empty.
+     - Restart run, stream 2 restarted in mid-traffic and checked against the model
+   * - RV-4
+     - The cell ceiling of 100,000 is twice the estimate, so the size check allows 150,000 cells.
+     - Medium
+     - None. The ceiling allows for synthesis settings, and the planned 50,000 is held by the project's own count at trial synthesis.
+     - Trial synthesis record in runs/ (cells against 50,000 and the LANES chosen)
+   * - RV-5
+     - Output back-pressure during the deep-filter head overflows the tap buffer or stalls the MAC array in the middle of a sweep.
+     - High
+     - Tap buffer of two sweeps. A head sweep starts only when the buffer has room for its taps.
+     - Back-pressure run, m_axis_tready low for over 1,000 cycles during the heads while other streams arrive
+   * - RV-6
+     - The first AHB transfer after a fabric reset is lost and answered OKAY, because a reset synchronizer still holds the address-phase flops in reset.
+     - High
+     - ``hresetn`` is a synchronous input on ``hclk`` with no synchronizer.
+     - Fabric reset run with a transfer in the first hclk cycle after hresetn rises, and the four-state reset simulation
+   * - RV-7
+     - A fabric reset during a bank wait zeroes the staging data, and the core then writes zeros into a loaded weight row.
+     - High
+     - Qualified data (staging address and data, read-return data) has no reset and holds until the handshake closes.
+     - Fabric reset run during a row commit and core reset run during an AHB access, with weights read back
+   * - RV-8
+     - Register groups behind clock gates miss their synchronous reset. During ``hresetn`` no write opens the gate, so ``run`` stays 1 and power-up values stay unknown.
+     - High
+     - The gate enable of every group with a reset is the group's enable or the domain's reset.
+     - Four-state reset simulation (no control output unknown), mid-traffic reset runs, gate-level runs from all ones
+   * - RV-9
+     - The IR budget assumed 105 mA. Sign-off adds the stated SRAM power to each macro's own Liberty power, so the workload draws about 150 mA, and a grid sized for 0.20 ohm reads about 4.3%.
+     - High
+     - Grid sized for about 150 mA (0.14 ohm a rail) and fed at the bump sites.
+     - ``signoff`` ir at the stated feed points
+   * - RV-10
+     - The outline does not fit its own rows. Five banks and three channels need 226 um from x = 44 um and end past a 268 um core, and scan flops and taps push utilization to 55% over the whole core.
+     - Medium
+     - One utilization definition (cells, taps and macros over the whole core, on the scan netlist), with the core sized from the measured area.
+     - The floorplan check in CI, and ``signoff`` placement and macros
