@@ -128,10 +128,11 @@ module weight_loader (
     end
   end
 
-  // Hold memory accesses for a few hclk cycles after a request is cut short by
-  // a fabric reset or an abort. The core raises core_active_q within five core
-  // cycles of a request that it has seen, and the wait lets that level pass the
-  // synchronizer before the staging register may change.
+  // Hold memory accesses for four hclk cycles after a fabric reset or an abort
+  // cuts a request short. The core raises core_active_q within five core cycles
+  // of a request pulse that it has seen, and the wait lets that level pass the
+  // synchronizer before the staging register may change. This holds while
+  // core_clk runs at least as fast as hclk.
   always_ff @(posedge hclk) begin
     if (hreset | abort) begin
       settle_q <= SETTLE_CYCLES;
@@ -181,9 +182,9 @@ module weight_loader (
     command_word_q  <= mem_word;
   end
 
-  assign host_write      = command_write_q;
-  assign host_state      = command_state_q;
-  assign host_row        = command_row_q;
+  assign host_write = command_write_q;
+  assign host_state = command_state_q;
+  assign host_row   = command_row_q;
 
   // ---------------------------------------------------------------------------
   // Read data (hclk)
