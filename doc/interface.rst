@@ -87,9 +87,11 @@ until the next frame is ready.
 3. AHB-Lite
 ===========
 
-The slave accepts 32-bit single transfers and bursts (hsize 2). IDLE and BUSY transfers get a zero-wait OKAY. Other
-sizes and addresses outside the map get a two-cycle ERROR. Register accesses have no wait state. Memory accesses
-wait until the core has completed them. During ``hresetn`` no transfer is accepted and ``hreadyout`` is high.
+The slave accepts 32-bit single transfers and bursts (hsize 2). ``haddr[1:0]`` is ignored. IDLE and BUSY transfers
+get a zero-wait OKAY. Any other size, at any address, and addresses in the ERROR regions of the map get a two-cycle
+ERROR. Register accesses have no wait state. Memory accesses wait until the core has completed them. During
+``hresetn`` no transfer is accepted, and ``hreadyout`` is high from the first ``hclk`` edge that samples
+``hresetn`` low. ``irq`` is registered and follows IRQ_STATUS by one ``hclk`` cycle.
 
 3.1 Memory map
 --------------
@@ -103,15 +105,21 @@ Address                Region              Access
 0x0E000 to 0x0FFFF     Reserved            ERROR
 0x10000 to 0x107FF     State memory        Word w at 0x10000 + 8w, low half at +0, high half at +4
 0x10800 to 0x17FFF     Reserved            ERROR
-0x18000 to 0x1801F     Registers           Section 4
-0x18020 to 0x1FFFF     Reserved            Reads 0, writes ignored, OKAY
+0x18000 to 0x18017     Registers           Section 4
+0x18018 to 0x1FFFF     Reserved            Reads 0, writes ignored, OKAY
 =====================  ==================  ================================================================
 
 A write to word 0 to 6 of a weight row, or to the low half of a state word, goes into the staging register and
 completes with no wait state. A write to word 7 of a weight row, or to the high half of a state word, writes the
-whole row or word (staging and the written data) into the memory, and completes once the core has taken the data.
-A row is therefore written with word 7 last. A read returns the addressed 32 bits of the row or word read from
-memory at that time.
+whole row or word (staging and the written data) into the memory at the row of that address, and completes once the
+core has taken the data. A row is therefore written with word 7 last. The row addresses of words 0 to 6 are not
+compared, and one staging register serves weight rows and state words, so a commit writes whatever the staging
+register holds. A read returns the addressed 32 bits of the row or word read from memory at that time, in about ten
+``hclk`` cycles.
+
+Staging writes wait only after a fabric reset or after an access cut short by a core reset. The interface then
+waits four ``hclk`` cycles and until the core side is idle before it accepts the next memory access. This holds
+the first transfer after ``hresetn`` rises when it is a memory access. A register access is never held.
 
 3.2 Outcomes on shared resources
 --------------------------------
@@ -127,13 +135,16 @@ Weight write or read while frames run          Allowed. The access waits for a c
                                                STATUS.busy at 0.
 State memory access while frames run           Allowed. The access takes a cycle in which the core does not use
                                                the memory. The order against the core's own accesses is free.
-Memory access during a core reset              ERROR response. A memory access in flight when the core reset is
-                                               asserted completes with ERROR, and a write may or may not be done.
+Memory access during a core reset              ERROR response, staging writes included. A memory access in
+                                               flight when the core reset is asserted completes with ERROR, and a
+                                               write may or may not be done.
 Register access during a core reset            Served as usual.
 First transfer after ``hresetn`` rises         Accepted and served.
-First transfer after ``core_rst_n`` rises      Memory accesses are served as soon as STATUS.core_reset reads 0.
+First transfer after ``core_rst_n`` rises      A memory access gets ERROR until STATUS.core_reset reads 0, and
+                                               is served after that.
 Restart of stream s                            CTRL.restart[s] stays 1 until the counter is cleared, which is in
-                                               the first cycle in which slot s is empty.
+                                               the first cycle in which slot s is empty. A restart written while
+                                               one is pending adds one more restart.
 =============================================  ================================================================
 
 4. Registers
@@ -157,8 +168,8 @@ and accepts no new frame. Writing 1 to CTRL.restart[s] requests a restart of str
 core has cleared the frame counter, and writing 0 has no effect.
 
 STATUS.busy is 1 while the core holds a frame (a slot is busy). STATUS.core_reset is 1 while the core domain is in
-reset, as seen through a synchronizer. STATUS.slot_busy shows the slots. These status bits lag the core by up to
-three ``hclk`` cycles.
+reset, as seen through a synchronizer, and reads 1 for up to five ``hclk`` cycles after the core reset is released.
+STATUS.slot_busy shows the slots. These status bits lag the core by up to three ``hclk`` cycles.
 
 IRQ_STATUS.frame_done[s] is set when the last beat of a frame of stream s has been sent, and frame_error[s] when a
 frame of stream s was dropped. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are
