@@ -124,15 +124,16 @@ module gain_stage
   logic [7:0]  band_alpha_high;
   logic [25:0] interp_entry;
 
-  // difference products
-  logic                slope_valid;
-  logic                slope_ready;
-  logic                slope_load;
-  logic                slope_clk;
-  logic [7:0]          slope_base;
-  logic signed [16:0]  slope_low;
-  logic signed [16:0]  slope_high;
-  logic signed [8:0]   gain_difference;
+  // weighted gains
+  logic        slope_valid;
+  logic        slope_ready;
+  logic        slope_load;
+  logic        slope_clk;
+  logic [7:0]  slope_base;
+  logic [15:0] slope_low_next;
+  logic [15:0] slope_low_band;
+  logic [15:0] slope_high_next;
+  logic [15:0] slope_high_band;
 
   // interpolated gains
   logic        interp_valid;
@@ -186,9 +187,7 @@ module gain_stage
     band_alpha_high <= interp_entry[7:0];
   end
 
-  // g[k] * (256 - alpha) + g[k+1] * alpha is g[k] * 256 + (g[k+1] - g[k]) * alpha
-  assign gain_difference = $signed({1'b0, next_gain}) - $signed({1'b0, band_gain});
-
+  // g[k] * (256 - alpha) + g[k+1] * alpha is g[k] * 256 + g[k+1] * alpha - g[k] * alpha
   clock_gate u_slope_gate (
     .clk         (clk),
     .enable      (slope_load),
@@ -197,15 +196,17 @@ module gain_stage
   );
 
   always_ff @(posedge slope_clk) begin
-    slope_base <= band_gain;
-    slope_low  <= 17'(gain_difference * $signed({1'b0, band_alpha_low}));
-    slope_high <= 17'(gain_difference * $signed({1'b0, band_alpha_high}));
+    slope_base      <= band_gain;
+    slope_low_next  <= 16'(next_gain) * 16'(band_alpha_low);
+    slope_low_band  <= 16'(band_gain) * 16'(band_alpha_low);
+    slope_high_next <= 16'(next_gain) * 16'(band_alpha_high);
+    slope_high_band <= 16'(band_gain) * 16'(band_alpha_high);
   end
 
   // The interpolated sum is never negative, so rounding adds 128.
-  function automatic logic [7:0] interp_round(input logic [7:0] base, input logic signed [16:0] slope);
-    logic signed [17:0] sum;
-    sum = $signed({2'b00, base, 8'h80}) + 18'(slope);
+  function automatic logic [7:0] interp_round(input logic [7:0] base, input logic [15:0] next_part, input logic [15:0] band_part);
+    logic [17:0] sum;
+    sum = {2'b00, base, 8'h80} + 18'(next_part) - 18'(band_part);
     return sum[15:8];
   endfunction
 
@@ -217,8 +218,8 @@ module gain_stage
   );
 
   always_ff @(posedge interp_clk) begin
-    interp_low  <= interp_round(slope_base, slope_low);
-    interp_high <= interp_round(slope_base, slope_high);
+    interp_low  <= interp_round(slope_base, slope_low_next, slope_low_band);
+    interp_high <= interp_round(slope_base, slope_high_next, slope_high_band);
   end
 
   // ---------------------------------------------------------------------------
@@ -314,8 +315,18 @@ module gain_stage
   // Bin multiply
   // ---------------------------------------------------------------------------
 
+  // beat and its gains
+  logic               select_valid;
+  logic               select_ready;
+  logic               select_clk;
+  logic [63:0]        select_beat;
+  logic [7:0]         select_gain_low;
+  logic [7:0]         select_gain_high;
+
+  // partial products
   logic               product_valid;
   logic               product_ready;
+  logic               product_load;
   logic               product_clk;
   logic [3:0]         product_negative;
   logic signed [15:0] product_high [4];
@@ -326,12 +337,27 @@ module gain_stage
 
   assign out_load      = product_valid && (!beat_valid || beat_ready);
   assign product_ready = !product_valid || !beat_valid || beat_ready;
-  assign interp_take   = interp_valid && word_available && product_ready;
+  assign product_load  = select_valid && product_ready;
+  assign select_ready  = !select_valid || product_ready;
+  assign interp_take   = interp_valid && word_available && select_ready;
   assign word_pop      = interp_take && word_half;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (interp_take),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_beat      <= word_beat;
+    select_gain_low  <= interp_low;
+    select_gain_high <= interp_high;
+  end
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (interp_take),
+    .enable      (product_load),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -339,9 +365,9 @@ module gain_stage
   // first multiplier stage: high and low bytes of each part times the gain
   always_ff @(posedge product_clk) begin
     for (int part = 0; part < 4; part++) begin
-      product_negative[part] <= word_beat[16*part + 15];
-      product_high[part]     <= 16'($signed(word_beat[16*part + 8 +: 8]) * $signed({1'b0, part < 2 ? interp_low : interp_high}));
-      product_low[part]      <= 16'(word_beat[16*part +: 8]) * 16'(part < 2 ? interp_low : interp_high);
+      product_negative[part] <= select_beat[16*part + 15];
+      product_high[part]     <= 16'($signed(select_beat[16*part + 8 +: 8]) * $signed({1'b0, part < 2 ? select_gain_low : select_gain_high}));
+      product_low[part]      <= 16'(select_beat[16*part +: 8]) * 16'(part < 2 ? select_gain_low : select_gain_high);
     end
   end
 
@@ -369,10 +395,12 @@ module gain_stage
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      select_valid  <= 1'b0;
       product_valid <= 1'b0;
       beat_valid    <= 1'b0;
     end else begin
-      product_valid <= interp_take || (product_valid && !product_ready);
+      select_valid  <= interp_take || (select_valid && !product_ready);
+      product_valid <= product_load || (product_valid && !product_ready);
       beat_valid    <= out_load || (beat_valid && !beat_ready);
     end
   end
