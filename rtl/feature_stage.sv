@@ -614,8 +614,8 @@ module feature_stage
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // Both fail only when feature writes are granted too slowly to keep up with
-  // the input, which is below one grant in about ten cycles.
+  // Both fail only when feature writes wait for their grant about five cycles
+  // or more on average while frames arrive back to back.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(log_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop))
