@@ -60,8 +60,9 @@ The outcomes at the input are given in the following table.
 ===========================================  =================================================================
 Case                                         Outcome
 ===========================================  =================================================================
-First beat of stream s while slot s is busy  ``s_axis_tready`` stays low until the slot is free. Beats of other
-                                             streams behind it wait too.
+First beat of stream s while slot s is busy  The beat is taken into the two-entry input buffer and held there.
+                                             ``s_axis_tready`` then falls and stays low until the slot is free.
+                                             Beats of other streams behind it wait too.
 First beat while ``run`` is 0                ``s_axis_tready`` stays low until ``run`` is 1.
 TLAST before beat 127                        The frame is dropped with that beat. IRQ_STATUS.frame_error[s]
                                              is set and the slot is free again.

@@ -309,7 +309,8 @@ data, read-return data) has no reset and holds until the handshake closes.
 
 Each stream has a frame counter that counts completed frames and saturates at 4. It is cleared by a core reset and
 by a restart of that stream. The counter alone hides the old history and GRU state: past frames beyond the count
-read as zero, and the GRU state reads as zero while the count is 0. Neither memory is cleared. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
+read as zero, and the GRU state reads as zero while the count is 0. Neither memory is cleared, but the deep filter
+writes back the history entries beyond the count as zero. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
 so its next frame starts with zero taps and a zero GRU state while the other streams run on.
 
 9.4 Modes
