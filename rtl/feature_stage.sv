@@ -40,14 +40,14 @@ module feature_stage
   // ---------------------------------------------------------------------------
 
   // per beat: band, first beat of its band, last beat of its band
-  typedef logic [BEATS-1:0][6:0] band_table_t;
+  typedef logic [7*BEATS-1:0] band_table_t;
 
   function automatic band_table_t band_entries();
     band_table_t entries;
     int          band;
     for (int beat = 0; beat < BEATS; beat++) begin
       band          = band_of_bin(2 * beat);
-      entries[beat] = {5'(band), band_edge(band) == 2 * beat, band_edge(band + 1) == 2 * beat + 2};
+      entries[7*beat +: 7] = {5'(band), band_edge(band) == 2 * beat, band_edge(band + 1) == 2 * beat + 2};
     end
     return entries;
   endfunction
@@ -235,7 +235,7 @@ module feature_stage
   logic              energy_info_clk;
   logic [6:0]        power_entry;
 
-  assign power_entry = BAND[power_index];
+  assign power_entry = BAND[7*power_index +: 7];
 
   clock_gate u_energy_info_gate (
     .clk         (clk),

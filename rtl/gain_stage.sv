@@ -36,7 +36,7 @@ module gain_stage
   // ---------------------------------------------------------------------------
 
   // per beat: band, next band (band 31 repeats itself), alpha of both bins
-  typedef logic [BEATS-1:0][25:0] interp_table_t;
+  typedef logic [26*BEATS-1:0] interp_table_t;
 
   function automatic interp_table_t interp_entries();
     interp_table_t entries;
@@ -45,7 +45,7 @@ module gain_stage
     for (int beat = 0; beat < BEATS; beat++) begin
       band          = band_of_bin(2 * beat);
       next_band     = 5'(band < BANDS - 1 ? band + 1 : band);
-      entries[beat] = {5'(band), next_band, 8'(interp_alpha(2 * beat)), 8'(interp_alpha(2 * beat + 1))};
+      entries[26*beat +: 26] = {5'(band), next_band, 8'(interp_alpha(2 * beat)), 8'(interp_alpha(2 * beat + 1))};
     end
     return entries;
   endfunction
@@ -143,7 +143,7 @@ module gain_stage
   logic [7:0]  interp_low;
   logic [7:0]  interp_high;
 
-  assign interp_entry = INTERP[gain_beat];
+  assign interp_entry = INTERP[26*gain_beat +: 26];
 
   assign interp_ready = !interp_valid || interp_take;
   assign interp_load  = slope_valid && interp_ready;

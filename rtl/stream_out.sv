@@ -112,8 +112,17 @@ module stream_out
 
   always_ff @(posedge out_clk) begin
     m_axis_tdata <= skid_valid ? skid_data : source_data;
-    m_axis_tuser <= skid_valid ? skid_user : frame_stream;
-    m_axis_tlast <= skid_valid ? skid_last : take_count == 7'(BEATS - 1);
+  end
+
+  // control outputs stay known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tuser <= 2'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (out_load) begin
+      m_axis_tuser <= skid_valid ? skid_user : frame_stream;
+      m_axis_tlast <= skid_valid ? skid_last : take_count == 7'(BEATS - 1);
+    end
   end
 
   clock_gate u_skid_gate (
