@@ -276,6 +276,41 @@ module jaleo_nr
   // Sequencer, MAC array and activation unit
   // ---------------------------------------------------------------------------
 
+  logic                 bus_row_valid;
+  logic                 bus_row_bias;
+  logic [1:0]           bus_row_channel;
+  logic                 bus_host_read;
+  logic [1:0]           bus_host_channel;
+  logic                 bus_host_read_valid;
+  logic [255:0]         bus_host_read_data;
+  logic [255:0]         weight_row;
+  logic                 weight_bias;
+
+  logic [7:0]           broadcast_element;
+  logic                 broadcast_valid;
+  logic                 broadcast_first;
+  logic                 broadcast_last;
+  logic                 broadcast_shift;
+  logic [31:0]          mac_result;
+
+  logic                 drain_start;
+  logic [1:0]           drain_function;
+  logic [1:0]           drain_target;
+  logic [7:0]           drain_address;
+  logic [4:0]           drain_shift;
+  logic                 drain_candidate;
+  logic                 state_load;
+  logic [7:0]           state_base;
+  logic                 state_present;
+  logic                 state_busy;
+  logic                 state_loaded;
+  logic                 state_head_ready;
+  logic                 act_req;
+  logic                 act_write;
+  logic [7:0]           act_address;
+  logic [63:0]          act_write_data;
+  logic                 act_accept;
+
   sequencer u_sequencer (
     .clk                   (core_clk),
     .rst                   (core_rst),
@@ -307,22 +342,107 @@ module jaleo_nr
     .bank_write            (bank_write),
     .bank_address          (bank_address),
     .bank_write_data       (bank_write_data),
-    .bank_read_data        (bank_read_data),
+    .bus_row_valid         (bus_row_valid),
+    .bus_row_bias          (bus_row_bias),
+    .bus_row_channel       (bus_row_channel),
+    .bus_host_read         (bus_host_read),
+    .bus_host_channel      (bus_host_channel),
+    .bus_host_read_valid   (bus_host_read_valid),
+    .bus_host_read_data    (bus_host_read_data),
     .state_enable          (state_enable),
     .state_write           (state_write),
     .state_address         (state_address),
     .state_write_data      (state_write_data),
     .state_read_data       (state_read_data),
+    .broadcast_element     (broadcast_element),
+    .broadcast_valid       (broadcast_valid),
+    .broadcast_first       (broadcast_first),
+    .broadcast_last        (broadcast_last),
+    .broadcast_shift       (broadcast_shift),
+    .drain_start           (drain_start),
+    .drain_function        (drain_function),
+    .drain_target          (drain_target),
+    .drain_address         (drain_address),
+    .drain_shift           (drain_shift),
+    .drain_candidate       (drain_candidate),
+    .state_load            (state_load),
+    .state_base            (state_base),
+    .state_present         (state_present),
+    .state_busy            (state_busy),
+    .state_loaded          (state_loaded),
+    .state_head_ready      (state_head_ready),
+    .act_req               (act_req),
+    .act_write             (act_write),
+    .act_address           (act_address),
+    .act_write_data        (act_write_data),
+    .act_accept            (act_accept),
     .output_start          (output_start),
     .output_stream         (output_stream),
     .output_history        (output_history),
     .output_idle           (output_idle),
-    .gain_valid            (gain_valid),
-    .gain_index            (gain_index),
-    .gain_value            (gain_value),
-    .tap_valid             (tap_valid),
-    .tap_value             (tap_value),
     .tap_release           (tap_release)
+  );
+
+  weight_bus u_weight_bus (
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .bank_read       (bank_enable & ~bank_write),
+    .bank_read_data  (bank_read_data),
+    .row_valid       (bus_row_valid),
+    .row_bias        (bus_row_bias),
+    .row_channel     (bus_row_channel),
+    .host_read       (bus_host_read),
+    .host_channel    (bus_host_channel),
+    .weight_row      (weight_row),
+    .weight_bias     (weight_bias),
+    .host_read_valid (bus_host_read_valid),
+    .host_read_data  (bus_host_read_data)
+  );
+
+  mac_array u_mac_array (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .scan_en           (scan_en),
+    .weight_row        (weight_row),
+    .broadcast_element (broadcast_element),
+    .broadcast_valid   (broadcast_valid),
+    .broadcast_first   (broadcast_first),
+    .broadcast_last    (broadcast_last),
+    .broadcast_shift   (broadcast_shift),
+    .result            (mac_result)
+  );
+
+  act_unit u_act_unit (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .drain_start      (drain_start),
+    .drain_function   (drain_function),
+    .drain_target     (drain_target),
+    .drain_address    (drain_address),
+    .drain_shift      (drain_shift),
+    .drain_candidate  (drain_candidate),
+    .result           (mac_result),
+    .weight_row       (weight_row),
+    .weight_bias      (weight_bias),
+    .state_load       (state_load),
+    .state_base       (state_base),
+    .state_present    (state_present),
+    .state_busy       (state_busy),
+    .state_loaded     (state_loaded),
+    .state_head_ready (state_head_ready),
+    .act_req          (act_req),
+    .act_write        (act_write),
+    .act_address      (act_address),
+    .act_write_data   (act_write_data),
+    .act_accept       (act_accept),
+    .state_read_data  (state_read_data),
+    .gain_valid       (gain_valid),
+    .gain_index       (gain_index),
+    .gain_value       (gain_value),
+    .tap_valid        (tap_valid),
+    .tap_value        (tap_value)
   );
 
   for (genvar bank = 0; bank < WEIGHT_BANKS; bank++) begin : g_wbank

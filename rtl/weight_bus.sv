@@ -1,0 +1,171 @@
+// =============================================================================
+// weight_bus.sv
+// Weight bank merge into the MAC weight register
+// =============================================================================
+
+module weight_bus
+  import jaleo_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+  input  logic [WEIGHT_BANKS-1:0]             bank_read,
+  input  logic [WEIGHT_BANKS-1:0][ROW_BITS-1:0] bank_read_data,
+  input  logic                                row_valid,
+  input  logic                                row_bias,
+  input  logic [1:0]                          row_channel,
+  input  logic                                host_read,
+  input  logic [1:0]                          host_channel,
+  output logic [ROW_BITS-1:0]                 weight_row,
+  output logic                                weight_bias,
+  output logic                                host_read_valid,
+  output logic [ROW_BITS-1:0]                 host_read_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Channels
+  // ---------------------------------------------------------------------------
+
+  // Channel A serves banks 0 and 1, B banks 2 and 3, C bank 4, D banks 5 and 6.
+  localparam int CHANNELS = 4;
+
+  localparam logic [1:0] BANK_CHANNEL [WEIGHT_BANKS] = '{
+    2'd0, 2'd0, 2'd1, 2'd1, 2'd2, 2'd3, 2'd3
+  };
+
+  // ---------------------------------------------------------------------------
+  // Bank select, aligned with the SRAM outputs
+  // ---------------------------------------------------------------------------
+
+  logic [WEIGHT_BANKS-1:0] bank_select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_select_q <= '0;
+    end else begin
+      bank_select_q <= bank_read;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AND-OR merge and channel registers
+  // ---------------------------------------------------------------------------
+
+  logic [CHANNELS-1:0][ROW_BITS-1:0] channel_merge;
+  logic [CHANNELS-1:0]               channel_load;
+  logic [CHANNELS-1:0][ROW_BITS-1:0] channel_q;
+
+  always_comb begin
+    channel_merge = '0;
+    channel_load  = '0;
+    for (int bank = 0; bank < WEIGHT_BANKS; bank++) begin
+      channel_merge[BANK_CHANNEL[bank]] |= bank_read_data[bank] & {ROW_BITS{bank_select_q[bank]}};
+      channel_load[BANK_CHANNEL[bank]]  |= bank_select_q[bank];
+    end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    logic                channel_clk;
+    logic [ROW_BITS-1:0] register_q;
+
+    clock_gate u_channel_gate (
+      .clk         (clk),
+      .enable      (channel_load[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      register_q <= channel_merge[channel];
+    end
+
+    assign channel_q[channel] = register_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row and host tags
+  // ---------------------------------------------------------------------------
+
+  logic                row_valid_q;
+  logic                row_bias_q;
+  logic [1:0]          row_channel_q;
+  logic                row_load_q;
+  logic                row_load_bias_q;
+  logic [CHANNELS-1:0] row_select_q;
+  logic                host_read_q;
+  logic [1:0]          host_channel_q;
+  logic                host_read_q2;
+  logic [1:0]          host_channel_q2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_valid_q     <= 1'b0;
+      row_bias_q      <= 1'b0;
+      row_channel_q   <= '0;
+      row_load_q      <= 1'b0;
+      row_load_bias_q <= 1'b0;
+      row_select_q    <= '0;
+      host_read_q     <= 1'b0;
+      host_channel_q  <= '0;
+      host_read_q2    <= 1'b0;
+      host_channel_q2 <= '0;
+    end else begin
+      row_valid_q     <= row_valid;
+      row_bias_q      <= row_bias;
+      row_channel_q   <= row_channel;
+      row_load_q      <= row_valid_q || row_bias_q;
+      row_load_bias_q <= row_bias_q;
+      row_select_q    <= CHANNELS'(row_valid_q || row_bias_q) << row_channel_q;
+      host_read_q     <= host_read;
+      host_channel_q  <= host_channel;
+      host_read_q2    <= host_read_q;
+      host_channel_q2 <= host_channel_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // 4:1 merge and weight register
+  // ---------------------------------------------------------------------------
+
+  logic [ROW_BITS-1:0] row_merge;
+  logic                weight_clk;
+  logic [ROW_BITS-1:0] weight_q;
+  logic                weight_bias_q;
+
+  always_comb begin
+    row_merge = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      row_merge |= channel_q[channel] & {ROW_BITS{row_select_q[channel]}};
+    end
+  end
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (row_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_q <= row_merge;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_bias_q <= 1'b0;
+    end else begin
+      weight_bias_q <= row_load_bias_q;
+    end
+  end
+
+  assign weight_row  = weight_q;
+  assign weight_bias = weight_bias_q;
+
+  // ---------------------------------------------------------------------------
+  // Host read return
+  // ---------------------------------------------------------------------------
+
+  assign host_read_valid = host_read_q2;
+  assign host_read_data  = channel_q[host_channel_q2];
+
+endmodule
