@@ -1,0 +1,80 @@
+# =============================================================================
+# Makefile
+# Build targets of the Jaleo-NR block
+# =============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        := $(PROJECT_ROOT)/build
+FLOW_HOME    ?= /opt/orfs/flow
+
+.PHONY: help
+help:
+	@echo "make synth | floorplan | place | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
+
+# -----------------------------------------------------------------------------
+# Physical flow
+# -----------------------------------------------------------------------------
+
+FLOW_WORK    := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/jaleo_nr/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/jaleo_nr/base
+FLOW_CORES   := 8
+
+# The platform overwrites DONT_USE_CELLS from a design configuration, so the
+# list is given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Checks run through pipes, so bash with pipefail keeps their exit status.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+         PROJECT_ROOT=$(PROJECT_ROOT) \
+         WORK_HOME=$(FLOW_WORK) \
+         NUM_CORES=$(FLOW_CORES) \
+         DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+         SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place global-place
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) 3_3_place_gp
+
+place:
+	$(ORFS) place
+
+# Timing after placement, at the slow corner with estimated parasitics
+.PHONY: place-timing
+place-timing: place
+	$(call ORFS_RUN,flow/placed_timing.tcl,3_placed_timing)
+
+# Floorplan and scan targets, on the global or the detailed placement
+CHECK_ODB ?= 3_place.odb
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_ODB=$(CHECK_ODB)
+
+.PHONY: layout-image
+layout-image: place
+	$(call ORFS_RUN,flow/layout_image.tcl,layout_image) IMAGE_FILE=$(BUILD)/jaleo_nr_placed.png
+
+# CI: the flow through global placement, then its constraint, macro, supply,
+# floorplan and scan checks. Supplies are checked on the floorplan, where
+# every placed cell sits in a row.
+CHECK_SDCS := constraints/jaleo_nr_func.sdc constraints/jaleo_nr_shift.sdc flow/jaleo_nr.sdc
+
+.PHONY: ci-flow
+ci-flow: global-place
+	$(foreach sdc,$(CHECK_SDCS),$(call ORFS_RUN,flow/check_flow.tcl,check_flow_$(basename $(notdir $(sdc)))) \
+	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$(PROJECT_ROOT)/$(sdc) CHECK_SHIFT=$(if $(findstring shift,$(sdc)),1,0) &&) true
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_ODB=3_3_place_gp.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

@@ -1,0 +1,74 @@
+# =============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings of jaleo_nr
+# =============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR      = $(PROJECT_ROOT)/flow
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM    = asap7
+export DESIGN_NAME = jaleo_nr
+
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/jaleo_pkg.sv \
+             $(filter-out %/jaleo_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SDC_FILE           = $(FLOW_DIR)/jaleo_nr.sdc
+export FUNC_SDC           = $(PROJECT_ROOT)/constraints/jaleo_nr_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# LVT comes first, so flops, clock buffers, taps and ties are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64
+MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_HOME)/asap7/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_HOME)/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Synthesis maps at the slow corner. The SRAMs have a typical view only, which
+# serves both corners and gets its own derate in the SDC.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The kit's adder map (FAx1, HAxp5) and the generic ABC pass give slow
+# carry chains; ABC maps from gates at the end instead.
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export POST_SYNTH_TCL        = $(FLOW_DIR)/scan_swap.tcl
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export CORE_TARGET_UTILIZATION = 0.54
+export CORE_TARGET_ASPECT      = 1.3
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL             = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+export MAX_ROUTING_LAYER       = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.62

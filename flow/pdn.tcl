@@ -1,0 +1,67 @@
+# =============================================================================
+# pdn.tcl
+# Power grid: followpins, M8 and M9 straps, SRAM via stacks
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# M9 straps run over the whole block and reach the rails by via stacks. The
+# pitch keeps a strap of each net over the narrowest SRAM (16.72 um), which
+# is tighter than the IR-drop budget asks for.
+set m9_width   1.600
+set m9_spacing 1.000
+set m9_pitch   10.800
+set m9_offset  3.000
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+
+# Two cuts a layer in each rail stack leave the vertical tracks beside it to
+# signals. The 0.114 um cut pitch keeps pdngen's V6 and V8 arrays at the
+# deck's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# SRAM grid
+# -----------------------------------------------------------------------------
+
+# M8 straps lie over the SRAMs only. Over the rows M8 would run parallel to
+# the rails and cut their stacks to M9, which pdngen can't join to a parallel
+# layer. Over a macro they spread its current across the M9 straps above it,
+# and stacks join the macro's M4 supply stripes to M9 where they cross.
+set m8_width   1.600
+set m8_spacing 1.000
+set m8_pitch   10.800
+set m8_offset  2.000
+
+set sram_masters {}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] < 0} {
+    lappend sram_masters [$master getName]
+  }
+}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+
+add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114

@@ -1,0 +1,368 @@
+# =============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# =============================================================================
+
+# Run through the flow's environment: make check-floorplan CHECK_ODB=...
+
+set odb_file $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+
+if {![file exists $odb_file]} {
+  error "check_floorplan: $odb_file not found"
+}
+
+read_db $odb_file
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+set faults {}
+
+proc fault {text} {
+  upvar faults faults
+  lappend faults $text
+  puts "FAIL  $text"
+}
+
+proc pass {text} {
+  puts "PASS  $text"
+}
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc overlaps {box lx ly ux uy} {
+  expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}
+}
+
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+set core_w  [expr {$core_ux - $core_lx}]
+set core_h  [expr {$core_uy - $core_ly}]
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+
+set target_utilization 54.0
+set utilization_margin 0.5
+set target_aspect      1.3
+set aspect_margin      0.015
+
+set aspect [expr {double($core_w) / $core_h}]
+
+if {abs($aspect - $target_aspect) > $aspect_margin} {
+  fault [format "core aspect %.3f, target %.2f" $aspect $target_aspect]
+} else {
+  pass [format "core %.3f x %.3f um, aspect %.3f" [um $core_w] [um $core_h] $aspect]
+}
+
+# Utilization is counted on the scan netlist before timing repair, whose
+# cell area the floorplan step stored in the database, with the taps and
+# macros of this database.
+set scan_cell_area [odb::dbDoubleProperty_find $block scan_cell_area]
+
+if {$scan_cell_area eq "NULL"} {
+  error "check_floorplan: the database holds no scan_cell_area property"
+}
+
+set fixed_area 0.0
+set all_area   0.0
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set fixed_area [expr {$fixed_area + $area}]
+  }
+  if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set all_area [expr {$all_area + $area}]
+  }
+}
+
+set core_area   [expr {double($core_w) * $core_h}]
+set scan_area   [expr {[$scan_cell_area getValue] * [ord::microns_to_dbu 1.0] ** 2}]
+set utilization [expr {100.0 * ($scan_area + $fixed_area) / $core_area}]
+
+if {abs($utilization - $target_utilization) > $utilization_margin} {
+  fault [format "utilization %.2f%%, target %.1f%% +/- %.1f" $utilization $target_utilization $utilization_margin]
+} else {
+  pass [format "utilization %.2f%% (scan netlist, taps and macros over the core), %.2f%% as placed" \
+    $utilization [expr {100.0 * $all_area / $core_area}]]
+}
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+
+set keepout_size [ord::microns_to_dbu 30.0]
+set keepout_cx   [expr {$core_lx + 0.45 * $core_w}]
+set keepout_cy   [expr {$core_ly + 0.55 * $core_h}]
+set keepout_lx   [expr {round($keepout_cx - $keepout_size / 2.0)}]
+set keepout_ly   [expr {round($keepout_cy - $keepout_size / 2.0)}]
+set keepout_ux   [expr {$keepout_lx + $keepout_size}]
+set keepout_uy   [expr {$keepout_ly + $keepout_size}]
+set slack        [ord::microns_to_dbu 0.002]
+
+set covered 0
+
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft]
+      && [$box xMin] <= $keepout_lx + $slack && [$box yMin] <= $keepout_ly + $slack
+      && [$box xMax] >= $keepout_ux - $slack && [$box yMax] >= $keepout_uy - $slack} {
+    set covered 1
+  }
+}
+
+if {!$covered} {
+  fault "no hard placement blockage covers the keep-out"
+}
+
+set blocked_layers {}
+
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keepout_lx + $slack && [$box yMin] <= $keepout_ly + $slack
+      && [$box xMax] >= $keepout_ux - $slack && [$box yMax] >= $keepout_uy - $slack} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+
+foreach layer {M1 M2 M3 M4} {
+  if {$layer ni $blocked_layers} {
+    fault "no $layer routing blockage covers the keep-out"
+  }
+}
+
+set intruders 0
+
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+    fault "[$inst getName] lies inside the keep-out"
+    incr intruders
+  }
+}
+
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > 4} {
+        continue
+      }
+      if {[overlaps $box $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+        fault "[$net getName] has a [$layer getName] shape inside the keep-out"
+        incr intruders
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set box   [odb::Rect]
+      $shape getBox $box
+      if {[$layer getRoutingLevel] <= 4 && [overlaps $box $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+        fault "[$net getName] has a [$layer getName] wire inside the keep-out"
+        incr intruders
+      }
+    }
+  }
+}
+
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+    fault "row [$row getName] crosses the keep-out"
+    incr intruders
+  }
+}
+
+if {$covered && [llength $blocked_layers] >= 4 && $intruders == 0} {
+  pass [format "keep-out %.3f %.3f %.3f %.3f empty on M1 to M4" [um $keepout_lx] [um $keepout_ly] [um $keepout_ux] [um $keepout_uy]]
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# Banks 0 to 4 and the frame buffer stand in the south row, flipped so that
+# read data faces north. Every other macro is upright.
+set macro_faults 0
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name   [$inst getName]
+  set orient [$inst getOrient]
+  set box    [$inst getBBox]
+  set south  [expr {[regexp {g_wbank\\?\[[0-4]\\?\]} $name] || [string match *u_frame_buf* $name]}]
+  set allowed [expr {$south ? {MX R180} : {R0 MY}}]
+
+  if {$orient ni $allowed} {
+    fault "$name is $orient, expected one of $allowed"
+    incr macro_faults
+  }
+  if {$south && [$box yMin] != $core_ly} {
+    fault "$name is not flush with the south edge"
+    incr macro_faults
+  }
+  if {[regexp {g_wbank\\?\[[56]\\?\]} $name] && [$box yMax] != $core_uy} {
+    fault "$name is not flush with the north edge"
+    incr macro_faults
+  }
+  if {[$box xMin] < $core_lx || [$box yMin] < $core_ly || [$box xMax] > $core_ux || [$box yMax] > $core_uy} {
+    fault "$name lies outside the core"
+    incr macro_faults
+  }
+}
+
+if {$macro_faults == 0} {
+  pass "macro orientation and edges"
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_faults 0
+set pin_count  0
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+
+  if {[regexp {^[sm]_axis_} $name]} {
+    set edge west
+    set layer M4
+  } elseif {[regexp {^(h(sel|addr|trans|write|size|wdata|ready|rdata|readyout|resp)|irq)} $name]} {
+    set edge north
+    set layer M5
+  } else {
+    set edge south
+    set layer M5
+  }
+
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    fault "$name has [llength $bpins] pins"
+    incr pin_faults
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  incr pin_count
+
+  switch $edge {
+    west  { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+    north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+    south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+  }
+  if {!$on_edge || [[$box getTechLayer] getName] ne $layer} {
+    fault "$name is on [[$box getTechLayer] getName], not on the $edge edge on $layer"
+    incr pin_faults
+  }
+}
+
+if {$pin_faults == 0} {
+  pass "$pin_count pins on their edges and layers"
+}
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+
+# Signals stay on M1 to M7. Supply straps lie on M1 and M2 (followpins) and
+# on M8 and M9. Other layers carry only the pads of via stacks.
+set layer_faults 0
+
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+  fault "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not M7"
+  incr layer_faults
+}
+
+set longest_pad [ord::microns_to_dbu 2.0]
+
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set length [expr {max([$box getDX], [$box getDY])}]
+      if {!$supply || ($layer ni {M1 M2 M8 M9} && $length > $longest_pad)} {
+        fault "[$net getName] has a [um $length] um special wire on $layer"
+        incr layer_faults
+      }
+    }
+  }
+
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+        fault "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        incr layer_faults
+      }
+    }
+  }
+}
+
+if {$layer_faults == 0} {
+  pass "signals on M1 to M7, straps on M1, M2, M8 and M9"
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+# Every flop is a scan flop but the two reset synchronizer stages.
+set scan_count 0
+set sync_count 0
+set scan_faults 0
+
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master_name]} {
+    continue
+  }
+  if {[string match SDFH* $master_name]} {
+    incr scan_count
+  } elseif {[string match u_core_reset.stage* [$inst getName]]} {
+    incr sync_count
+  } else {
+    fault "[$inst getName] is a $master_name, not a scan flop"
+    incr scan_faults
+  }
+}
+
+if {$sync_count != 2} {
+  fault "$sync_count reset synchronizer stages found, expected 2"
+  incr scan_faults
+}
+
+if {$scan_faults == 0} {
+  pass "$scan_count scan flops, 2 synchronizer stages"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {[llength $faults] > 0} {
+  error "check_floorplan: [llength $faults] faults"
+}
+
+puts "check_floorplan: all targets met"
