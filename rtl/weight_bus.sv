@@ -26,12 +26,17 @@ module weight_bus
   // Channels
   // ---------------------------------------------------------------------------
 
-  // Channel A serves banks 0 and 1, B banks 2 and 3, C bank 4, D banks 5 and 6.
   localparam int CHANNELS = 4;
 
-  localparam logic [1:0] BANK_CHANNEL [WEIGHT_BANKS] = '{
-    2'd0, 2'd0, 2'd1, 2'd1, 2'd2, 2'd3, 2'd3
-  };
+  // A serves banks 0 and 1, B banks 2 and 3, C bank 4, D banks 5 and 6
+  function automatic int bank_channel(input int bank);
+    case (bank)
+      0, 1:    return 0;
+      2, 3:    return 1;
+      4:       return 2;
+      default: return 3;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Bank select, aligned with the SRAM outputs
@@ -59,8 +64,8 @@ module weight_bus
     channel_merge = '0;
     channel_load  = '0;
     for (int bank = 0; bank < WEIGHT_BANKS; bank++) begin
-      channel_merge[BANK_CHANNEL[bank]] |= bank_read_data[bank] & {ROW_BITS{bank_select_q[bank]}};
-      channel_load[BANK_CHANNEL[bank]]  |= bank_select_q[bank];
+      channel_merge[bank_channel(bank)] |= bank_read_data[bank] & {ROW_BITS{bank_select_q[bank]}};
+      channel_load[bank_channel(bank)]  |= bank_select_q[bank];
     end
   end
 
