@@ -16,7 +16,7 @@ module act_unit
   input  logic [1:0]          drain_target,
   input  logic [7:0]          drain_address,
   input  logic [4:0]          drain_shift,
-  input  logic                drain_candidate,
+  input  logic                drain_hidden,
   input  logic [31:0]         result,
 
   // bias rows from the weight bus
@@ -83,6 +83,12 @@ module act_unit
     return 25'(adjusted >>> 8);
   endfunction
 
+  // Rounding of a product high * 256 + low by 8 bits: the high partial product
+  // passes whole, so only the low one is rounded, with the product's sign.
+  function automatic logic [7:0] rounded_low(input logic [15:0] low, input logic negative);
+    return 8'((17'(low) + 17'd128 - 17'(negative)) >> 8);
+  endfunction
+
   function automatic logic signed [7:0] state_to_q7(input logic signed [15:0] value);
     return sat8(48'(round8(26'(value))));
   endfunction
@@ -127,8 +133,8 @@ module act_unit
   logic [7:0]  address_q;
   logic [4:0]  shift_q;
   logic [33:0] half_q;
-  logic [33:0] half_less_q;
-  logic        candidate_q;
+  logic [33:0] half_minus_one_q;
+  logic        hidden_q;
   logic        drain_active_q;
   logic [4:0]  drain_count_q;
 
@@ -139,15 +145,15 @@ module act_unit
     .gated_clk   (tag_clk)
   );
 
-  // the rounding constants of the shift, half and half minus one
+  // rounding constants of the shift: half, and half minus one
   always_ff @(posedge tag_clk) begin
-    function_q  <= drain_function;
-    target_q    <= drain_target;
-    address_q   <= drain_address;
-    shift_q     <= drain_shift;
-    half_q      <= (drain_shift == 5'd0) ? 34'd0 : 34'd1 << (drain_shift - 5'd1);
-    half_less_q <= (drain_shift == 5'd0) ? 34'd0 : (34'd1 << (drain_shift - 5'd1)) - 34'd1;
-    candidate_q <= drain_candidate;
+    function_q       <= drain_function;
+    target_q         <= drain_target;
+    address_q        <= drain_address;
+    shift_q          <= drain_shift;
+    half_q           <= (drain_shift == 5'd0) ? 34'd0 : 34'd1 << (drain_shift - 5'd1);
+    half_minus_one_q <= (drain_shift == 5'd0) ? 34'd0 : (34'd1 << (drain_shift - 5'd1)) - 34'd1;
+    hidden_q         <= drain_hidden;
   end
 
   always_ff @(posedge clk) begin
@@ -244,7 +250,7 @@ module act_unit
   logic signed [33:0] s2_round_q;
 
   assign round_up   = 34'(s1_sum_q) + $signed(half_q);
-  assign round_down = 34'(s1_sum_q) + $signed(half_less_q);
+  assign round_down = 34'(s1_sum_q) + $signed(half_minus_one_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,11 +298,13 @@ module act_unit
   logic [15:0] activation;
 
   always_comb begin
-    case (function_q)
-      FUNCTION_SIGMOID8: activation = {8'd0, sigmoid8(s3_pre_q)};
-      FUNCTION_LINEAR16: activation = s3_pre_q;
-      default:           activation = {8'd0, tanh_q7(s3_pre_q)};
-    endcase
+    activation = s3_pre_q;
+    if (function_q == FUNCTION_TANH8) begin
+      activation = {8'd0, tanh_q7(s3_pre_q)};
+    end
+    if (function_q == FUNCTION_SIGMOID8) begin
+      activation = {8'd0, sigmoid8(s3_pre_q)};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -366,7 +374,7 @@ module act_unit
   logic        front_accept;
   logic        front_clk;
   logic        front_pending_q;
-  logic        front_candidate_q;
+  logic        front_hidden_q;
   logic [7:0]  front_address_q;
   logic [63:0] front_data_q;
 
@@ -386,11 +394,11 @@ module act_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      front_pending_q   <= 1'b0;
-      front_candidate_q <= 1'b0;
+      front_pending_q <= 1'b0;
+      front_hidden_q  <= 1'b0;
     end else if (front_load) begin
-      front_pending_q   <= 1'b1;
-      front_candidate_q <= candidate_q;
+      front_pending_q <= 1'b1;
+      front_hidden_q  <= hidden_q;
     end else if (front_accept) begin
       front_pending_q <= 1'b0;
     end
@@ -575,11 +583,11 @@ module act_unit
   assign state_loaded     = loaded_q;
   assign state_head_ready = head_ready_q;
 
-  // candidate hidden-part words written so far in this frame
+  // hidden-part words written so far in this frame
   always_ff @(posedge clk) begin
     if (rst || state_load) begin
       hidden_words_q <= '0;
-    end else if (front_accept && front_candidate_q) begin
+    end else if (front_accept && front_hidden_q) begin
       hidden_words_q <= hidden_words_q + 5'd1;
     end
   end
@@ -641,8 +649,8 @@ module act_unit
 
   // Stage e0 picks one unit; e1 and e2 r * hn; e3 candidate pre-activation;
   // e4 tanh, or the old state itself while loading; e5 h - n; e6 and e7
-  // z * (h - n); e8 h'. Each multiply takes two stages, partial products of
-  // the low and high bytes, then their sum.
+  // z * (h - n); e8 h'. Each multiply takes two stages: partial products of
+  // the low and high byte, then their sum, rounded by 8 bits.
   logic               e0_valid_q;
   logic signed [15:0] e0_hidden_q;
   logic signed [15:0] e0_input_q;
@@ -669,6 +677,7 @@ module act_unit
   logic               e1_valid_q;
   logic        [15:0] e1_low_q;
   logic signed [16:0] e1_high_q;
+  logic               e1_negative_q;
   logic signed [15:0] e1_input_q;
   logic        [7:0]  e1_update_q;
   logic signed [15:0] e1_state_q;
@@ -682,15 +691,16 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e1_low_q    <= e0_reset_q * e0_hidden_q[7:0];
-    e1_high_q   <= $signed({1'b0, e0_reset_q}) * $signed(e0_hidden_q[15:8]);
-    e1_input_q  <= e0_input_q;
-    e1_update_q <= e0_update_q;
-    e1_state_q  <= e0_state_q;
+    e1_low_q      <= e0_reset_q * e0_hidden_q[7:0];
+    e1_high_q     <= $signed({1'b0, e0_reset_q}) * $signed(e0_hidden_q[15:8]);
+    e1_negative_q <= e0_hidden_q[15] && e0_reset_q != 8'd0;
+    e1_input_q    <= e0_input_q;
+    e1_update_q   <= e0_update_q;
+    e1_state_q    <= e0_state_q;
   end
 
   logic               e2_valid_q;
-  logic signed [25:0] e2_product_q;
+  logic signed [16:0] e2_scaled_q;
   logic signed [15:0] e2_input_q;
   logic        [7:0]  e2_update_q;
   logic signed [15:0] e2_state_q;
@@ -704,10 +714,10 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e2_product_q <= (26'(e1_high_q) <<< 8) + 26'(e1_low_q);
-    e2_input_q   <= e1_input_q;
-    e2_update_q  <= e1_update_q;
-    e2_state_q   <= e1_state_q;
+    e2_scaled_q <= e1_high_q + 17'(rounded_low(e1_low_q, e1_negative_q));
+    e2_input_q  <= e1_input_q;
+    e2_update_q <= e1_update_q;
+    e2_state_q  <= e1_state_q;
   end
 
   logic               e3_valid_q;
@@ -724,7 +734,7 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e3_sum_q    <= sat16(48'(e2_input_q) + 48'(round8(e2_product_q)));
+    e3_sum_q    <= sat16(48'(e2_input_q) + 48'(e2_scaled_q));
     e3_update_q <= e2_update_q;
     e3_state_q  <= e2_state_q;
   end
@@ -770,6 +780,7 @@ module act_unit
   logic               e6_valid_q;
   logic        [15:0] e6_low_q;
   logic signed [18:0] e6_high_q;
+  logic               e6_negative_q;
   logic signed [15:0] e6_candidate_q;
 
   always_ff @(posedge clk) begin
@@ -783,11 +794,12 @@ module act_unit
   always_ff @(posedge clk) begin
     e6_low_q       <= e5_update_q * e5_difference_q[7:0];
     e6_high_q      <= $signed({1'b0, e5_update_q}) * $signed(e5_difference_q[17:8]);
+    e6_negative_q  <= e5_difference_q[17] && e5_update_q != 8'd0;
     e6_candidate_q <= e5_candidate_q;
   end
 
   logic               e7_valid_q;
-  logic signed [25:0] e7_product_q;
+  logic signed [18:0] e7_scaled_q;
   logic signed [15:0] e7_candidate_q;
 
   always_ff @(posedge clk) begin
@@ -799,7 +811,7 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e7_product_q   <= (26'(e6_high_q) <<< 8) + 26'(e6_low_q);
+    e7_scaled_q    <= e6_high_q + 19'(rounded_low(e6_low_q, e6_negative_q));
     e7_candidate_q <= e6_candidate_q;
   end
 
@@ -815,7 +827,7 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e8_state_q <= sat16(48'(e7_candidate_q) + 48'(round8(e7_product_q)));
+    e8_state_q <= sat16(48'(e7_candidate_q) + 48'(e7_scaled_q));
   end
 
   assign pipeline_busy = computing_q || e0_valid_q || e1_valid_q || e2_valid_q || e3_valid_q

@@ -298,7 +298,7 @@ module jaleo_nr
   logic [1:0]           drain_target;
   logic [7:0]           drain_address;
   logic [4:0]           drain_shift;
-  logic                 drain_candidate;
+  logic                 drain_hidden;
   logic                 state_load;
   logic [7:0]           state_base;
   logic                 state_present;
@@ -364,7 +364,7 @@ module jaleo_nr
     .drain_target          (drain_target),
     .drain_address         (drain_address),
     .drain_shift           (drain_shift),
-    .drain_candidate       (drain_candidate),
+    .drain_hidden          (drain_hidden),
     .state_load            (state_load),
     .state_base            (state_base),
     .state_present         (state_present),
@@ -422,7 +422,7 @@ module jaleo_nr
     .drain_target     (drain_target),
     .drain_address    (drain_address),
     .drain_shift      (drain_shift),
-    .drain_candidate  (drain_candidate),
+    .drain_hidden     (drain_hidden),
     .result           (mac_result),
     .weight_row       (weight_row),
     .weight_bias      (weight_bias),

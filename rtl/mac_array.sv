@@ -36,30 +36,28 @@ module mac_array
   // Broadcast level 1
   // ---------------------------------------------------------------------------
 
-  // Both levels are replicated on purpose, one copy for each group of lanes;
-  // keep stops synthesis from merging the copies back into one net.
-  (* keep *) logic [7:0] level1_element [LEVEL1_COPIES];
-  (* keep *) logic       level1_valid   [LEVEL1_COPIES];
-  (* keep *) logic       level1_first   [LEVEL1_COPIES];
-  (* keep *) logic       level1_last    [LEVEL1_COPIES];
-  (* keep *) logic       level1_shift   [LEVEL1_COPIES];
-
+  // Both levels are replicated on purpose, one copy for each group of lanes.
+  // Keep on each register process stops synthesis from merging the copies.
   for (genvar copy = 0; copy < LEVEL1_COPIES; copy++) begin : g_level1
-    always_ff @(posedge clk) begin
-      level1_element[copy] <= broadcast_element;
-    end
+    logic [7:0] element_q;
+    logic       valid_q;
+    logic       first_q;
+    logic       last_q;
+    logic       shift_q;
 
+    (* keep *)
     always_ff @(posedge clk) begin
+      element_q <= broadcast_element;
       if (rst) begin
-        level1_valid[copy] <= 1'b0;
-        level1_first[copy] <= 1'b0;
-        level1_last[copy]  <= 1'b0;
-        level1_shift[copy] <= 1'b0;
+        valid_q <= 1'b0;
+        first_q <= 1'b0;
+        last_q  <= 1'b0;
+        shift_q <= 1'b0;
       end else begin
-        level1_valid[copy] <= broadcast_valid;
-        level1_first[copy] <= broadcast_first;
-        level1_last[copy]  <= broadcast_last;
-        level1_shift[copy] <= broadcast_shift;
+        valid_q <= broadcast_valid;
+        first_q <= broadcast_first;
+        last_q  <= broadcast_last;
+        shift_q <= broadcast_shift;
       end
     end
   end
@@ -68,30 +66,28 @@ module mac_array
   // Broadcast level 2
   // ---------------------------------------------------------------------------
 
-  (* keep *) logic [7:0] level2_element [LEVEL2_COPIES];
-  (* keep *) logic       level2_valid   [LEVEL2_COPIES];
-  (* keep *) logic       level2_first   [LEVEL2_COPIES];
-  (* keep *) logic       level2_last    [LEVEL2_COPIES];
-  (* keep *) logic       level2_shift   [LEVEL2_COPIES];
-
   for (genvar copy = 0; copy < LEVEL2_COPIES; copy++) begin : g_level2
     localparam int SOURCE = copy / GROUP_LANES;
 
-    always_ff @(posedge clk) begin
-      level2_element[copy] <= level1_element[SOURCE];
-    end
+    logic [7:0] element_q;
+    logic       valid_q;
+    logic       first_q;
+    logic       last_q;
+    logic       shift_q;
 
+    (* keep *)
     always_ff @(posedge clk) begin
+      element_q <= g_level1[SOURCE].element_q;
       if (rst) begin
-        level2_valid[copy] <= 1'b0;
-        level2_first[copy] <= 1'b0;
-        level2_last[copy]  <= 1'b0;
-        level2_shift[copy] <= 1'b0;
+        valid_q <= 1'b0;
+        first_q <= 1'b0;
+        last_q  <= 1'b0;
+        shift_q <= 1'b0;
       end else begin
-        level2_valid[copy] <= level1_valid[SOURCE];
-        level2_first[copy] <= level1_first[SOURCE];
-        level2_last[copy]  <= level1_last[SOURCE];
-        level2_shift[copy] <= level1_shift[SOURCE];
+        valid_q <= g_level1[SOURCE].valid_q;
+        first_q <= g_level1[SOURCE].first_q;
+        last_q  <= g_level1[SOURCE].last_q;
+        shift_q <= g_level1[SOURCE].shift_q;
       end
     end
   end
@@ -112,11 +108,11 @@ module mac_array
       .rst       (rst),
       .scan_en   (scan_en),
       .weight    (weight_row[8 * lane +: 8]),
-      .element   (level2_element[GROUP]),
-      .valid     (level2_valid[GROUP]),
-      .first     (level2_first[GROUP]),
-      .last      (level2_last[GROUP]),
-      .shift     (level2_shift[GROUP]),
+      .element   (g_level2[GROUP].element_q),
+      .valid     (g_level2[GROUP].valid_q),
+      .first     (g_level2[GROUP].first_q),
+      .last      (g_level2[GROUP].last_q),
+      .shift     (g_level2[GROUP].shift_q),
       .chain_in  (chain[lane + 1]),
       .chain_out (chain[lane])
     );

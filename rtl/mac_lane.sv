@@ -48,6 +48,9 @@ module mac_lane (
     product_q <= $signed(weight_q) * $signed(element);
   end
 
+  // Keep stops synthesis from sharing these flags between lanes, because each
+  // accumulate loop must stay within its own lane.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
@@ -95,6 +98,7 @@ module mac_lane (
   logic        result_clk;
   logic [31:0] result_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_q <= 1'b0;

@@ -76,7 +76,7 @@ module sequencer
   output logic [1:0]                            drain_target,
   output logic [7:0]                            drain_address,
   output logic [4:0]                            drain_shift,
-  output logic                                  drain_candidate,
+  output logic                                  drain_hidden,
   output logic                                  state_load,
   output logic [7:0]                            state_base,
   output logic                                  state_present,
@@ -262,15 +262,19 @@ module sequencer
   // Start conditions and slot choice
   // ---------------------------------------------------------------------------
 
-  logic bias_slot;
-  logic start_ok;
-  logic go;
-  logic sweep_start;
-  logic frame_start;
-  logic frame_finish;
+  logic [5:0] bias_age;
+  logic [1:0] bias_index;
+  logic       bias_slot;
+  logic       start_ok;
+  logic       go;
+  logic       sweep_start;
+  logic       frame_start;
+  logic       frame_finish;
 
-  assign bias_slot = age_q >= 6'(BIAS_FIRST_AGE) && age_q < 6'(BIAS_FIRST_AGE + LANES)
-                  && age_q[2:0] == 3'(BIAS_FIRST_AGE);
+  // one bias row every eight cycles of the drain
+  assign bias_age   = age_q - 6'(BIAS_FIRST_AGE);
+  assign bias_slot  = age_q >= 6'(BIAS_FIRST_AGE) && bias_age < 6'(LANES) && bias_age[2:0] == 3'd0;
+  assign bias_index = bias_age[4:3];
 
   always_comb begin
     if (!frame_active_q) begin
@@ -340,8 +344,8 @@ module sequencer
   // Frame and layer starts
   // ---------------------------------------------------------------------------
 
-  logic state_load_q;
-  logic output_start_q;
+  logic       state_load_q;
+  logic       output_start_q;
   logic [2:0] output_history_q;
 
   always_ff @(posedge clk) begin
@@ -406,13 +410,13 @@ module sequencer
   logic [1:0] tag_target_q;
   logic [7:0] tag_address_q;
   logic [4:0] tag_shift_q;
-  logic       tag_candidate_q;
+  logic       tag_hidden_q;
   logic [6:0] tag_bias_q;
   logic [1:0] next_function;
   logic [1:0] next_target;
   logic [7:0] next_address;
   logic [4:0] next_shift;
-  logic       next_candidate;
+  logic       next_hidden;
   logic [6:0] next_bias;
   logic [3:0] part_sweep;
   logic       drain_start_q;
@@ -421,39 +425,34 @@ module sequencer
   assign part_sweep = sweep_q - 4'(CANDIDATE_SWEEP);
 
   always_comb begin
-    next_function  = FUNCTION_TANH8;
-    next_target    = TARGET_MEMORY;
-    next_address   = WORK_DENSE + {2'b00, sweep_q, 2'b00};
-    next_shift     = shift_dense_q;
-    next_candidate = 1'b0;
-    next_bias      = 7'(BIAS_DENSE) + {1'b0, sweep_q, 2'b00};
-    case (layer_q)
-      LAYER_GRU: begin
-        next_shift = shift_gru_q;
-        if (!candidate) begin
-          next_function = FUNCTION_SIGMOID8;
-          next_address  = WORK_GATES + {2'b00, sweep_q, 2'b00};
-          next_bias     = 7'(BIAS_GATES) + {1'b0, sweep_q, 2'b00};
-        end else if (!sweep_end) begin
-          next_function = FUNCTION_LINEAR16;
-          next_address  = WORK_INPUT_PART + {1'b0, part_sweep, 3'b000};
-          next_bias     = 7'(BIAS_INPUT_PART) + {1'b0, part_sweep, 2'b00};
-        end else begin
-          next_function  = FUNCTION_LINEAR16;
-          next_address   = WORK_HIDDEN_PART + {1'b0, part_sweep, 3'b000};
-          next_bias      = 7'(BIAS_HIDDEN_PART) + {1'b0, part_sweep, 2'b00};
-          next_candidate = 1'b1;
-        end
+    next_function = FUNCTION_TANH8;
+    next_target   = TARGET_MEMORY;
+    next_address  = WORK_DENSE + {2'b00, sweep_q, 2'b00};
+    next_shift    = shift_dense_q;
+    next_hidden   = 1'b0;
+    next_bias     = 7'(BIAS_DENSE) + {1'b0, sweep_q, 2'b00};
+    if (layer_q == LAYER_GRU) begin
+      next_shift = shift_gru_q;
+      if (!candidate) begin
+        next_function = FUNCTION_SIGMOID8;
+        next_address  = WORK_GATES + {2'b00, sweep_q, 2'b00};
+        next_bias     = 7'(BIAS_GATES) + {1'b0, sweep_q, 2'b00};
+      end else if (!sweep_end) begin
+        next_function = FUNCTION_LINEAR16;
+        next_address  = WORK_INPUT_PART + {1'b0, part_sweep, 3'b000};
+        next_bias     = 7'(BIAS_INPUT_PART) + {1'b0, part_sweep, 2'b00};
+      end else begin
+        next_function = FUNCTION_LINEAR16;
+        next_address  = WORK_HIDDEN_PART + {1'b0, part_sweep, 3'b000};
+        next_bias     = 7'(BIAS_HIDDEN_PART) + {1'b0, part_sweep, 2'b00};
+        next_hidden   = 1'b1;
       end
-      LAYER_HEADS: begin
-        next_shift    = shift_head_q;
-        next_function = (sweep_q == 4'd0) ? FUNCTION_SIGMOID8 : FUNCTION_TANH8;
-        next_target   = (sweep_q == 4'd0) ? TARGET_GAIN : TARGET_TAP;
-        next_bias     = 7'(BIAS_HEADS) + {1'b0, sweep_q, 2'b00};
-      end
-      default: begin
-      end
-    endcase
+    end else if (layer_q == LAYER_HEADS) begin
+      next_shift    = shift_head_q;
+      next_function = (sweep_q == 4'd0) ? FUNCTION_SIGMOID8 : FUNCTION_TANH8;
+      next_target   = (sweep_q == 4'd0) ? TARGET_GAIN : TARGET_TAP;
+      next_bias     = 7'(BIAS_HEADS) + {1'b0, sweep_q, 2'b00};
+    end
   end
 
   clock_gate u_tag_gate (
@@ -464,12 +463,12 @@ module sequencer
   );
 
   always_ff @(posedge tag_clk) begin
-    tag_function_q  <= next_function;
-    tag_target_q    <= next_target;
-    tag_address_q   <= next_address;
-    tag_shift_q     <= next_shift;
-    tag_candidate_q <= next_candidate;
-    tag_bias_q      <= next_bias;
+    tag_function_q <= next_function;
+    tag_target_q   <= next_target;
+    tag_address_q  <= next_address;
+    tag_shift_q    <= next_shift;
+    tag_hidden_q   <= next_hidden;
+    tag_bias_q     <= next_bias;
   end
 
   always_ff @(posedge clk) begin
@@ -486,12 +485,12 @@ module sequencer
     end
   end
 
-  assign drain_start     = drain_start_q;
-  assign drain_function  = tag_function_q;
-  assign drain_target    = tag_target_q;
-  assign drain_address   = tag_address_q;
-  assign drain_shift     = tag_shift_q;
-  assign drain_candidate = tag_candidate_q;
+  assign drain_start    = drain_start_q;
+  assign drain_function = tag_function_q;
+  assign drain_target   = tag_target_q;
+  assign drain_address  = tag_address_q;
+  assign drain_shift    = tag_shift_q;
+  assign drain_hidden   = tag_hidden_q;
 
   // ---------------------------------------------------------------------------
   // Plan register
@@ -540,7 +539,7 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    plan_row_q  <= bias_slot ? 11'(BIAS_ROW0) + 11'(tag_bias_q) + 11'(age_q[4:3]) : row_q;
+    plan_row_q  <= bias_slot ? 11'(BIAS_ROW0) + 11'(tag_bias_q) + 11'(bias_index) : row_q;
     plan_word_q <= input_base + 8'(cycle_q[6:3]);
     plan_byte_q <= cycle_q[2:0];
   end

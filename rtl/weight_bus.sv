@@ -6,20 +6,20 @@
 module weight_bus
   import jaleo_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst,
-  input  logic                                scan_en,
-  input  logic [WEIGHT_BANKS-1:0]             bank_read,
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic                                  scan_en,
+  input  logic [WEIGHT_BANKS-1:0]               bank_read,
   input  logic [WEIGHT_BANKS-1:0][ROW_BITS-1:0] bank_read_data,
-  input  logic                                row_valid,
-  input  logic                                row_bias,
-  input  logic [1:0]                          row_channel,
-  input  logic                                host_read,
-  input  logic [1:0]                          host_channel,
-  output logic [ROW_BITS-1:0]                 weight_row,
-  output logic                                weight_bias,
-  output logic                                host_read_valid,
-  output logic [ROW_BITS-1:0]                 host_read_data
+  input  logic                                  row_valid,
+  input  logic                                  row_bias,
+  input  logic [1:0]                            row_channel,
+  input  logic                                  host_read,
+  input  logic [1:0]                            host_channel,
+  output logic [ROW_BITS-1:0]                   weight_row,
+  output logic                                  weight_bias,
+  output logic                                  host_read_valid,
+  output logic [ROW_BITS-1:0]                   host_read_data
 );
 
   // ---------------------------------------------------------------------------
@@ -64,8 +64,12 @@ module weight_bus
     channel_merge = '0;
     channel_load  = '0;
     for (int bank = 0; bank < WEIGHT_BANKS; bank++) begin
-      channel_merge[bank_channel(bank)] |= bank_read_data[bank] & {ROW_BITS{bank_select_q[bank]}};
-      channel_load[bank_channel(bank)]  |= bank_select_q[bank];
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (bank_channel(bank) == channel) begin
+          channel_merge[channel] |= bank_read_data[bank] & {ROW_BITS{bank_select_q[bank]}};
+          channel_load[channel]  |= bank_select_q[bank];
+        end
+      end
     end
   end
 
@@ -99,32 +103,32 @@ module weight_bus
   logic [CHANNELS-1:0] row_select_q;
   logic                host_read_q;
   logic [1:0]          host_channel_q;
-  logic                host_read_q2;
-  logic [1:0]          host_channel_q2;
+  logic                host_read_return_q;
+  logic [1:0]          host_channel_return_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_valid_q     <= 1'b0;
-      row_bias_q      <= 1'b0;
-      row_channel_q   <= '0;
-      row_load_q      <= 1'b0;
-      row_load_bias_q <= 1'b0;
-      row_select_q    <= '0;
-      host_read_q     <= 1'b0;
-      host_channel_q  <= '0;
-      host_read_q2    <= 1'b0;
-      host_channel_q2 <= '0;
+      row_valid_q           <= 1'b0;
+      row_bias_q            <= 1'b0;
+      row_channel_q         <= '0;
+      row_load_q            <= 1'b0;
+      row_load_bias_q       <= 1'b0;
+      row_select_q          <= '0;
+      host_read_q           <= 1'b0;
+      host_channel_q        <= '0;
+      host_read_return_q    <= 1'b0;
+      host_channel_return_q <= '0;
     end else begin
-      row_valid_q     <= row_valid;
-      row_bias_q      <= row_bias;
-      row_channel_q   <= row_channel;
-      row_load_q      <= row_valid_q || row_bias_q;
-      row_load_bias_q <= row_bias_q;
-      row_select_q    <= CHANNELS'(row_valid_q || row_bias_q) << row_channel_q;
-      host_read_q     <= host_read;
-      host_channel_q  <= host_channel;
-      host_read_q2    <= host_read_q;
-      host_channel_q2 <= host_channel_q;
+      row_valid_q           <= row_valid;
+      row_bias_q            <= row_bias;
+      row_channel_q         <= row_channel;
+      row_load_q            <= row_valid_q || row_bias_q;
+      row_load_bias_q       <= row_bias_q;
+      row_select_q          <= CHANNELS'(row_valid_q || row_bias_q) << row_channel_q;
+      host_read_q           <= host_read;
+      host_channel_q        <= host_channel;
+      host_read_return_q    <= host_read_q;
+      host_channel_return_q <= host_channel_q;
     end
   end
 
@@ -170,7 +174,7 @@ module weight_bus
   // Host read return
   // ---------------------------------------------------------------------------
 
-  assign host_read_valid = host_read_q2;
-  assign host_read_data  = channel_q[host_channel_q2];
+  assign host_read_valid = host_read_return_q;
+  assign host_read_data  = channel_q[host_channel_return_q];
 
 endmodule
