@@ -15,10 +15,8 @@ help:
 # Physical flow
 # -----------------------------------------------------------------------------
 
-FLOW_WORK    := $(BUILD)/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/jaleo_nr/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/jaleo_nr/base
-FLOW_CORES   := 8
+FLOW_WORK  := $(BUILD)/flow
+FLOW_CORES := 8
 
 # The platform overwrites DONT_USE_CELLS from a design configuration, so the
 # list is given on the command line. DFFHQx4 has no scan twin.
@@ -64,16 +62,22 @@ check-floorplan:
 layout-image: place
 	$(call ORFS_RUN,flow/layout_image.tcl,layout_image) IMAGE_FILE=$(BUILD)/jaleo_nr_placed.png
 
-# CI: the flow through global placement, then its constraint, macro, supply,
-# floorplan and scan checks. Supplies are checked on the floorplan, where
-# every placed cell sits in a row.
+# CI: the flow through global placement in a variant of its own, then the
+# constraint, macro, supply, floorplan and scan checks. Its placement is not
+# timing driven, which takes 10 of its minutes at full size; timing is read
+# on the full flow. Supplies are checked on the floorplan, where every
+# placed cell sits in a row.
+CI     = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+CI_RUN = $(CI) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
 CHECK_SDCS := constraints/jaleo_nr_func.sdc constraints/jaleo_nr_shift.sdc flow/jaleo_nr.sdc
 
 .PHONY: ci-flow
-ci-flow: global-place
-	$(foreach sdc,$(CHECK_SDCS),$(call ORFS_RUN,flow/check_flow.tcl,check_flow_$(basename $(notdir $(sdc)))) \
+ci-flow:
+	$(CI) 3_3_place_gp
+	$(foreach sdc,$(CHECK_SDCS),$(call CI_RUN,flow/check_flow.tcl,check_flow_$(basename $(notdir $(sdc)))) \
 	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$(PROJECT_ROOT)/$(sdc) CHECK_SHIFT=$(if $(findstring shift,$(sdc)),1,0) &&) true
-	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_ODB=3_3_place_gp.odb
+	$(call CI_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_ODB=3_3_place_gp.odb CHECK_STAGE=global
 
 .PHONY: clean-flow
 clean-flow:

@@ -34,12 +34,14 @@ set_case_analysis 0 [get_ports test_mode]
 
 # core_clk and hclk are asynchronous. Every crossing is a two-stage
 # synchronizer or data that a synchronized four-phase request or acknowledge
-# qualifies. Each path is bounded by the destination period, so the data
-# settles at least one cycle before its qualifier leaves the synchronizer.
-# The launch and capture clocks are unrelated, so hold is not checked.
+# qualifies. Hold is not checked between the unrelated clocks.
+
+# Fabric to core: bounded by the core_clk period, so the data settles at
+# least one cycle before its qualifier leaves the synchronizer.
 set_max_delay 889 -from [get_clocks hclk] -to [get_clocks core_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
+# Core to fabric: bounded by the hclk period, for the same reason.
 set_max_delay 2500 -from [get_clocks core_clk] -to [get_clocks hclk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 

@@ -33,11 +33,13 @@ set_case_analysis 1 [get_ports scan_en]
 # -----------------------------------------------------------------------------
 
 # No chain mixes the two clocks, and the functional crossings keep their
-# synchronizers. Each crossing is bounded by the shift period, and hold is
-# not checked between the unrelated clocks.
+# synchronizers. Hold is not checked between the unrelated clocks.
+
+# Fabric to core: bounded by the shift period.
 set_max_delay 5000 -from [get_clocks hclk] -to [get_clocks core_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
+# Core to fabric: bounded by the shift period.
 set_max_delay 5000 -from [get_clocks core_clk] -to [get_clocks hclk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 

@@ -21,6 +21,9 @@ export SDC_FILE           = $(FLOW_DIR)/jaleo_nr.sdc
 export FUNC_SDC           = $(PROJECT_ROOT)/constraints/jaleo_nr_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# The flow's own stage reports are not read, and cost half a minute each.
+export SKIP_REPORT_METRICS = 1
+
 # -----------------------------------------------------------------------------
 # Libraries and corners
 # -----------------------------------------------------------------------------
@@ -29,9 +32,9 @@ export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT = LVT RVT SLVT
 
 MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64
-MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_HOME)/asap7/lib/NLDM/$(m).lib)
+MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_HOME)/asap7/lef/$(m).lef)
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Synthesis maps at the slow corner. The SRAMs have a typical view only, which

@@ -7,14 +7,18 @@
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
+# The display controls exist only in the GUI, so the view is set and saved
+# by a script that the GUI runs, off screen.
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
 
-# One pixel for 0.25 um keeps the SRAM edges and the keep-out readable.
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+  # One pixel for 0.25 um keeps the SRAM edges and the keep-out readable.
+  save_image -resolution 0.25 $::env(IMAGE_FILE)
+} false

@@ -36,17 +36,59 @@ foreach corner {slow fast} {
 # Area by unit
 # -----------------------------------------------------------------------------
 
-set cells {}
-set area  {}
+# Logic that synthesis flattened carries no unit in its name. Each such cell
+# takes the unit of a cell that it drives, found over a few levels.
+set unit_of_inst {}
+set unnamed      {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  set unit [unit_of [$inst getName]]
+  if {[string first . [$inst getName]] > 0} {
+    dict set unit_of_inst $inst [unit_of [$inst getName]]
+  } else {
+    lappend unnamed $inst
+  }
+}
+
+for {set pass 0} {$pass < 12 && [llength $unnamed] > 0} {incr pass} {
+  set left {}
+  foreach inst $unnamed {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[dict exists $unit_of_inst [$load getInst]]} {
+          dict set unit_of_inst $inst [dict get $unit_of_inst [$load getInst]]
+          break
+        }
+      }
+    }
+    if {![dict exists $unit_of_inst $inst]} {
+      lappend left $inst
+    }
+  }
+  set unnamed $left
+}
+
+foreach inst $unnamed {
+  dict set unit_of_inst $inst top
+}
+
+set cells {}
+set area  {}
+
+dict for {inst unit} $unit_of_inst {
+  set master [$inst getMaster]
+  if {![dict exists $cells $unit]} {
+    dict set cells $unit 0
+    dict set area $unit 0.0
+  }
   dict incr cells $unit
-  dict set area $unit [expr {[dict getdef $area $unit 0.0] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  dict set area $unit [expr {[dict get $area $unit] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
 puts $report "\n[format %-28s unit] [format %8s cells] [format %10s um2]"

@@ -4,6 +4,7 @@
 # =============================================================================
 
 # Run through the flow's environment: make check-floorplan CHECK_ODB=...
+# CHECK_STAGE=global marks a global placement, whose cells are not legal yet.
 
 set odb_file $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 
@@ -139,13 +140,27 @@ foreach layer {M1 M2 M3 M4} {
   }
 }
 
+# Global placement leaves some cells on the blockage, which legalization
+# moves to the rows. Rows keep clear of the keep-out, so for a global
+# placement the rows are judged and the cells only counted.
 set intruders 0
+set global    [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+set unlegal   0
 
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+  if {![$inst isPlaced] || ![overlaps [$inst getBBox] $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+    continue
+  }
+  if {$global && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    incr unlegal
+  } else {
     fault "[$inst getName] lies inside the keep-out"
     incr intruders
   }
+}
+
+if {$unlegal > 0} {
+  puts "NOTE  $unlegal cells of the global placement overlap the keep-out until legalization"
 }
 
 foreach net [$block getNets] {
