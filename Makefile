@@ -64,8 +64,8 @@ layout-image: place
 
 # CI: the flow through global placement in a variant of its own, then the
 # constraint, macro, supply, floorplan and scan checks. Its placement is not
-# timing driven, which takes 10 of its minutes at full size; timing is read
-# on the full flow. Supplies are checked on the floorplan, where every
+# timing driven, which alone takes 10 minutes at full size, and timing is
+# read on the full flow. Supplies are checked on the floorplan, where every
 # placed cell sits in a row.
 CI     = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
 CI_RUN = $(CI) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)

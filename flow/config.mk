@@ -49,11 +49,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # -----------------------------------------------------------------------------
 
 # The kit's adder map (FAx1, HAxp5) and the generic ABC pass give slow
-# carry chains; ABC maps from gates at the end instead.
-export ADDER_MAP_FILE        =
-export SYNTH_ARGS            = -noabc
+# carry chains, so adders are left to the final ABC mapping at the period.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
-export POST_SYNTH_TCL        = $(FLOW_DIR)/scan_swap.tcl
+export POST_SYNTH_TCL         = $(FLOW_DIR)/scan_swap.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan

@@ -18,8 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # M9 straps run over the whole block and reach the rails by via stacks. The
-# pitch keeps a strap of each net over the narrowest SRAM (16.72 um), which
-# is tighter than the IR-drop budget asks for.
+# pitch keeps a strap of each net over the narrowest SRAM (16.72 um), and
+# keeps the static drop under the 3% budget with bumps 50 um apart.
 set m9_width   1.600
 set m9_spacing 1.000
 set m9_pitch   10.800
