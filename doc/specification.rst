@@ -258,9 +258,17 @@ TLAST marks beat 127. Frames are sent in the order in which they entered the que
 8. Schedule and throughput
 ==========================
 
-The sequencer takes frames from its queue in order. For each it runs the dense layer, the GRU and the heads. The
-first head sweep of a frame waits until the output has sent the last beat of the previous frame, and every head
-sweep waits until the deep filter's tap buffer has room for the taps of that sweep. The tap buffer holds the taps of
+The sequencer takes frames from its queue in order. A frame starts when ``run`` is 1, a frame is queued and the
+state update of the previous frame is done. For each frame the sequencer runs the dense layer, the GRU and the
+heads. The bias rows of a sweep are read through the weight bus in bubble cycles, one row for every eight results.
+The first head sweep of a frame waits until the output has sent the last beat of the previous frame and six of the
+eight words of h8' are written (the last two are written before the sweep reads them). Every head sweep waits until
+the deep filter's tap buffer has room for the taps of that sweep. The sequencer keeps a credit count of free tap
+entries, 64 after reset, takes the taps of a sweep at its start and gets 10 back for every bin that the deep filter
+finishes.
+
+The shift of each layer is sampled at the start of its first sweep. The frame counter of the stream is sampled at
+frame start for the GRU state and at the first head sweep for the deep filter. The tap buffer holds the taps of
 two sweeps. Output back-pressure therefore holds the MAC array between sweeps, never in one, and frames of other
 streams wait in their slots.
 
@@ -311,7 +319,8 @@ Each stream has a frame counter that counts completed frames and saturates at 4.
 by a restart of that stream. The counter alone hides the old history and GRU state: past frames beyond the count
 read as zero, and the GRU state reads as zero while the count is 0. Neither memory is cleared, but the deep filter
 writes back the history entries beyond the count as zero. A restart bit per stream in CTRL clears that stream's counter once its slot is empty,
-so its next frame starts with zero taps and a zero GRU state while the other streams run on.
+so its next frame starts with zero taps and a zero GRU state while the other streams run on. When a restart and
+the completion of a frame of the same stream fall in one cycle, the restart wins and the counter is 0.
 
 9.4 Modes
 ---------
@@ -339,4 +348,22 @@ Instance               Macro                   Words x     Contents
 The frame buffer word ``64s + w`` holds bins 4w to 4w + 3 of stream s, bin 4w + i in bits ``32i + 31`` to ``32i``.
 The state memory holds the GRU state of stream s in words ``16s`` to ``16s + 15`` (unit u in bits ``16(u mod 4) + 15``
 to ``16(u mod 4)`` of word ``16s + u / 4``), the features in words 0x40 to 0x6F, and the working values of the frame
-in process in words 0x70 to 0xFF. SRAM contents are never assumed at power-up.
+in process from word 0x70. SRAM contents are never assumed at power-up. The working area is laid out as the
+following table gives.
+
+==============  =====================================================
+Words           Contents
+==============  =====================================================
+0x70 to 0x77    Dense output a, eight a word
+0x78 to 0x7F    h8 of the old state
+0x80 to 0x87    h8' of the new state
+0x88 to 0x8F    Reset gates r
+0x90 to 0x97    Update gates z
+0x98 to 0xA7    Candidate input parts xn, four a word
+0xA8 to 0xB7    Candidate recurrent parts hn, four a word
+0xB8 to 0xFF    Unused
+==============  =====================================================
+
+At frame start the activation unit copies h8 of the old state into the working area (zero while the frame counter
+is 0). It then updates the state in groups as the recurrent parts arrive. h' is written in place into the stream's
+state words, and h8' into the working area. The GRU sweeps read 0x70 to 0x7F and the head sweeps 0x80 to 0x87.
