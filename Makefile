@@ -9,7 +9,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: help
 help:
-	@echo "make synth | floorplan | place | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
+	@echo "make synth | floorplan | global-place | place | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
 
 # -----------------------------------------------------------------------------
 # Physical flow
