@@ -47,6 +47,7 @@ module jaleo_nr_tb;
   localparam logic [2:0]  SIZE_WORD       = 3'd2;
 
   localparam int          AHB_WAIT_LIMIT  = 6000;
+  localparam int          FRAME_BOUND     = 53000 / LANES + 450;
   localparam int          FRAME_LIMIT     = 2600;
   localparam int          IRQ_LAG_LIMIT   = 16;
   localparam int          RUN_LAG         = 16;
@@ -213,6 +214,7 @@ module jaleo_nr_tb;
   // ===========================================================================
 
   // verdict and vectors
+  event         bench_stop;
   string        test_name;
   int           error_count;
   string        case_dir;
@@ -344,6 +346,9 @@ module jaleo_nr_tb;
         $display("BENCH FAIL");
       end
       $finish;
+
+      // $finish takes effect at the end of the time step; the caller stops here.
+      @(bench_stop);
     endtask
 
     static task automatic fail(input string message);
@@ -1053,12 +1058,13 @@ module jaleo_nr_tb;
       end
       ahb_execute();
 
+      // The first memory access after a fabric reset may wait.
       first_wait = -1;
       foreach (ahb_error[index]) begin
         if (ahb_error[index]) begin
           fatal($sformatf("weight load write at %h answered ERROR", ahb_requests[index].address));
         end
-        if (index % 8 != 7 && ahb_waits[index] != 0 && first_wait < 0) begin
+        if (index > 0 && index % 8 != 7 && ahb_waits[index] != 0 && first_wait < 0) begin
           first_wait = index;
         end
       end
@@ -1441,6 +1447,12 @@ module jaleo_nr_tb;
         fail("state memory read during the core reset answered OKAY");
       end
       ahb_clear();
+      ahb_push(row_address(100, 0), 1'b1, weight_image[100][31:0]);
+      ahb_execute();
+      if (!ahb_error[0]) begin
+        fail("staging write during the core reset answered OKAY");
+      end
+      ahb_clear();
       ahb_push(row_address(100, 7), 1'b1, weight_image[100][255:224]);
       ahb_execute();
       if (!ahb_error[0]) begin
@@ -1587,6 +1599,8 @@ module jaleo_nr_tb;
       bit           same_shift;
       expect_item_t head;
       int           head_cycles;
+      int           held_at_reset;
+      int           frames_at_reset;
 
       configure(32'h0f);
       same_shift = shift_value == SHIFT_RESET;
@@ -1602,20 +1616,26 @@ module jaleo_nr_tb;
         fatal("bench: fabric reset not placed as planned");
       end
 
-      // Frames held at the reset may be processed with the reset SHIFT, which
-      // the model does not predict. Their streams restart once they are out.
-      head = expect_queue[0];
+      // The two oldest frames may have started, and they finish with the
+      // reset SHIFT, which the model does not predict. Their streams are
+      // restarted once they are out. Later frames start only after run is
+      // set again and stay checked.
+      head            = expect_queue[0];
+      held_at_reset   = expect_queue.size();
+      frames_at_reset = output_frames;
       for (int stream = 0; stream < STREAMS; stream++) begin
         restart[stream] = 1'b0;
       end
       if (!same_shift) begin
+        restart[expect_queue[0].stream] = 1'b1;
+        restart[expect_queue[1].stream] = 1'b1;
         foreach (expect_queue[index]) begin
-          expect_queue[index].check_data = 1'b0;
-          restart[expect_queue[index].stream] = 1'b1;
+          if (restart[expect_queue[index].stream]) begin
+            expect_queue[index].check_data = 1'b0;
+          end
         end
-        if (input_busy) begin
+        if (input_busy && restart[input_item.stream]) begin
           input_item.check_data = 1'b0;
-          restart[input_item.stream] = 1'b1;
         end
         for (int index = send_queue.size() - 1; index >= 0; index--) begin
           if (restart[send_queue[index].stream]) begin
@@ -1647,12 +1667,18 @@ module jaleo_nr_tb;
           fatal("frame in progress at the fabric reset did not complete");
         end
       end
-      wait_core(1000);
+      // long enough for a third frame to complete had it started
+      wait_core(2 * FRAME_BOUND + 200);
       if (first_beats > 0 && last_first_beat_cycle > fabric_reset_cycle + RUN_LAG) begin
         fail($sformatf("first beat taken %0d cycles after the fabric reset cleared run",
                        last_first_beat_cycle - fabric_reset_cycle));
       end
       reg_check(ADDR_CTRL, 32'h0, "CTRL while frames finish");
+
+      if (held_at_reset > 2 && output_frames - frames_at_reset > 2) begin
+        fail($sformatf("%0d frames completed with run at 0, at most two had started", output_frames
+                       - frames_at_reset));
+      end
 
       // configuration again, then the affected streams restart
       reg_write(ADDR_SHIFT, shift_value);
@@ -1885,9 +1911,17 @@ module jaleo_nr_tb;
       reg_check(ADDR_CTRL, 32'h0, "CTRL written with undefined ones");
 
       // reserved registers read 0 and ignore writes
+      reg_write(17'h18018, 32'hffff_ffff);
+      reg_write(17'h1801c, 32'hffff_ffff);
       reg_write(17'h18020, 32'hffff_ffff);
+      reg_check(17'h18018, 32'h0, "reserved 0x18018");
+      reg_check(17'h1801c, 32'h0, "reserved 0x1801c");
       reg_check(17'h18020, 32'h0, "reserved 0x18020");
       reg_check(17'h1fffc, 32'h0, "reserved 0x1fffc");
+
+      // byte lanes of the address ignored
+      reg_write(ADDR_SHIFT + 17'd3, 32'h0001_0203);
+      reg_check(ADDR_SHIFT + 17'd1, 32'h0001_0203, "SHIFT written and read with haddr[1:0] set");
 
       // ERROR regions and sizes
       expect_error(17'h0e000, 1'b0, SIZE_WORD, "read of the reserved region above the image");
