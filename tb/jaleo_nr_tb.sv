@@ -48,12 +48,12 @@ module jaleo_nr_tb;
 
   localparam int          AHB_WAIT_LIMIT  = 6000;
   localparam int          FRAME_BOUND     = 53000 / LANES + 450;
-  localparam int          FRAME_LIMIT     = 2600;
+  localparam int          FRAME_LIMIT     = FRAME_BOUND + 500;
   localparam int          IRQ_LAG_LIMIT   = 16;
   localparam int          RUN_LAG         = 16;
 
-  localparam int          CORE_COMMIT_ROW   = 2 * BANK_ROWS + 9;
-  localparam int          FABRIC_COMMIT_ROW = 4 * BANK_ROWS + 77;
+  localparam int          CORE_COMMIT_ROW    = 2 * BANK_ROWS + 9;
+  localparam int          FABRIC_COMMIT_ROW  = 4 * BANK_ROWS + 77;
   localparam int          READBACK_ROWS [12] = '{0, 1, 255, 256, 767, 1023, 1024, 1535, 1663, 1664, 1700, 1747};
 
   // ===========================================================================
@@ -269,23 +269,23 @@ module jaleo_nr_tb;
   int           hold_until;
   int           hold_stall_cycles;
   bit           scan_checked;
-  int           fabric_reset_samples;
 
   // fabric side
+  int           fabric_reset_samples;
   bit           irq_forbidden;
-  ahb_request_t ahb_requests[$];
 
   // AHB-Lite master
+  ahb_request_t ahb_requests[$];
   logic [31:0]  ahb_read_data[$];
   bit           ahb_error[$];
   int           ahb_waits[$];
   int           ahb_accepted;
   bit           ahb_aborted;
-  int           next_frame [STREAMS];
 
   // scenario
-  logic [255:0] commit_row_contents;
+  int           next_frame [STREAMS];
   int           fabric_reset_cycle;
+  logic [255:0] commit_row_contents;
 
   // ===========================================================================
   // Procedures
@@ -336,7 +336,6 @@ module jaleo_nr_tb;
     // Verdict
     // =========================================================================
 
-
     static task automatic finish_bench();
       $display("%s: %0d errors, %0d core cycles, %0d hclk cycles", test_name, error_count, core_cycle,
                hclk_cycle);
@@ -371,8 +370,6 @@ module jaleo_nr_tb;
     // =========================================================================
     // Test vectors
     // =========================================================================
-
-
 
     static task automatic check_read(input string file_name, input logic [63:0] first, input logic [63:0] last);
       if (first == UNREAD || last == UNREAD) begin
@@ -456,8 +453,6 @@ module jaleo_nr_tb;
     // =========================================================================
     // Stream input
     // =========================================================================
-
-
 
     static function automatic int item_length(input frame_item_t item);
       case (item.kind)
@@ -557,7 +552,6 @@ module jaleo_nr_tb;
     // =========================================================================
     // Stream output
     // =========================================================================
-
 
     static task automatic output_accept();
       expect_item_t current;
@@ -687,7 +681,6 @@ module jaleo_nr_tb;
     // Fabric-side checks
     // =========================================================================
 
-
     static task automatic fabric_monitor();
       forever begin
         hclk_sample_point();
@@ -716,7 +709,6 @@ module jaleo_nr_tb;
     // =========================================================================
     // AHB-Lite master
     // =========================================================================
-
 
     static task automatic ahb_clear();
       ahb_requests.delete();
@@ -1079,7 +1071,6 @@ module jaleo_nr_tb;
     // Scenario helpers
     // =========================================================================
 
-
     static task automatic send(input int stream, input int frame, input frame_kind_t kind = FRAME_GOOD,
                         input int error_beat = 0, input int extra_beats = 0);
       if (frame >= FILE_FRAMES) begin
@@ -1218,9 +1209,9 @@ module jaleo_nr_tb;
       reg_check(ADDR_IRQ_STATUS, 32'h00, "IRQ_STATUS after its clear");
       wait_irq(1'b0, 4, "after IRQ_STATUS was cleared");
 
-      // four streams in rotation
+      // four streams in rotation, every frame of the vector files but one
       rotation_first = output_frames;
-      for (int index = 0; index < 15; index++) begin
+      for (int index = 0; index < STREAMS * FILE_FRAMES - 2; index++) begin
         send_next((index + 1) % STREAMS);
       end
 
@@ -1235,7 +1226,7 @@ module jaleo_nr_tb;
         end
       end
 
-      wait_drained(16 * FRAME_LIMIT, "rotation");
+      wait_drained(STREAMS * FILE_FRAMES * FRAME_LIMIT, "rotation");
 
       // steady interval over the rotation, after its first three completions
       steady_first = rotation_first + 3;
@@ -1266,16 +1257,16 @@ module jaleo_nr_tb;
       reg_check(ADDR_IRQ_STATUS, 32'h00, "IRQ_STATUS after clearing all");
       wait_irq(1'b0, 4, "after IRQ_STATUS was cleared");
 
-      // second idle frame after a pause, with stream 1 masked
-      reg_write(ADDR_IRQ_ENABLE, 32'h0d);
+      // last frame to an idle engine after a pause, with stream 3 masked
+      reg_write(ADDR_IRQ_ENABLE, 32'h07);
       wait_core(300);
-      send_next(1);
+      send_next(3);
       wait_drained(2 * FRAME_LIMIT, "frame after the pause");
       expect_irq_low(IRQ_LAG_LIMIT, "for a frame of a masked stream");
-      reg_check(ADDR_IRQ_STATUS, 32'h02, "IRQ_STATUS after the masked frame");
+      reg_check(ADDR_IRQ_STATUS, 32'h08, "IRQ_STATUS after the masked frame");
       reg_write(ADDR_IRQ_ENABLE, 32'h0f);
       wait_irq(1'b1, 4, "after the mask was opened");
-      reg_write(ADDR_IRQ_STATUS, 32'h02);
+      reg_write(ADDR_IRQ_STATUS, 32'h08);
       wait_irq(1'b0, 4, "after IRQ_STATUS was cleared");
       check_status_idle("at the end of the workload");
 
@@ -1506,7 +1497,6 @@ module jaleo_nr_tb;
     // =========================================================================
     // Run: fabric reset in mid-traffic and during a row commit
     // =========================================================================
-
 
     // Asserts hresetn for a number of hclk cycles and releases it at a drive
     // point, so that the caller's next transfer starts in the first cycle.
