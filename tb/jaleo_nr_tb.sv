@@ -245,6 +245,7 @@ module jaleo_nr_tb;
   // stream output
   int           output_beat;
   int           output_frames;
+  int           framing_only_frames;
   int           output_reset_samples;
   int           output_mismatches;
   logic [63:0]  output_first_got;
@@ -337,8 +338,8 @@ module jaleo_nr_tb;
     // =========================================================================
 
     static task automatic finish_bench();
-      $display("%s: %0d errors, %0d core cycles, %0d hclk cycles", test_name, error_count, core_cycle,
-               hclk_cycle);
+      $display("%s: %0d errors, %0d frames out (%0d checked for framing only), %0d core cycles, %0d hclk cycles",
+               test_name, error_count, output_frames, framing_only_frames, core_cycle, hclk_cycle);
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -597,6 +598,9 @@ module jaleo_nr_tb;
       output_beat       = 0;
       output_mismatches = 0;
       output_frames++;
+      if (!current.check_data) begin
+        framing_only_frames++;
+      end
       completion_cycle.push_back(core_cycle);
       last_completion_cycle[current.stream] = core_cycle;
       last_completed_frame[current.stream]  = current.frame;
@@ -2065,6 +2069,7 @@ module jaleo_nr_tb;
     last_first_beat_cycle = 0;
     output_beat           = 0;
     output_frames         = 0;
+    framing_only_frames   = 0;
     output_reset_samples  = 0;
     output_mismatches     = 0;
     output_stalled        = 1'b0;
