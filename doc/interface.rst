@@ -151,7 +151,8 @@ Restart of stream s                            CTRL.restart[s] stays 1 until the
 4. Registers
 ============
 
-The registers are 32 bits wide. Undefined bits read 0. The register map is given in the following table.
+The registers are 32 bits wide. Undefined bits read 0, and writes to STATUS and INFO are ignored with OKAY. The
+register map is given in the following table.
 
 ==========  ==============  ======  ============  =============================================================
 Offset      Name            Access  Reset         Fields
@@ -164,8 +165,9 @@ Offset      Name            Access  Reset         Fields
 0x18014     INFO            RO      see fields    LANES (7:0), SCAN_CHAINS (15:8), version 1 (23:16)
 ==========  ==============  ======  ============  =============================================================
 
-CTRL.run enables the acceptance and processing of new frames. With run at 0 the core finishes the frames it holds
-and accepts no new frame. Writing 1 to CTRL.restart[s] requests a restart of stream s. The bit reads 1 until the
+CTRL.run enables the acceptance and processing of new frames. With run at 0 the input takes no first beat of a
+frame and the sequencer starts no queued frame. A frame whose processing has started finishes and is sent, and queued
+frames wait in their slots until run is 1 again. Writing 1 to CTRL.restart[s] requests a restart of stream s. The bit reads 1 until the
 core has cleared the frame counter, and writing 0 has no effect.
 
 STATUS.busy is 1 while the core holds a frame (a slot is busy). STATUS.core_reset is 1 while the core domain is in
@@ -173,11 +175,12 @@ reset, as seen through a synchronizer, and reads 1 for up to five ``hclk`` cycle
 STATUS.slot_busy shows the slots. These status bits lag the core by up to three ``hclk`` cycles.
 
 IRQ_STATUS.frame_done[s] is set when the last beat of a frame of stream s has been sent, and frame_error[s] when a
-frame of stream s was dropped. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are
+frame of stream s was dropped, in both cases within 16 ``hclk`` cycles of the event. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are
 both set. An event that occurs in the cycle of the clearing write leaves the bit set.
 
-SHIFT holds the requantization shifts. It is read by the core at the start of every layer and should be changed only
-while no frame is processed.
+SHIFT holds the requantization shifts. Each layer of a frame samples its shift at its first sweep, so SHIFT should be
+changed only while no frame is processed. A fabric reset returns SHIFT to its reset value, and the layers of a frame
+in progress that start after it use that value.
 
 5. Reset behaviour
 ==================
@@ -187,11 +190,13 @@ A reset of one domain alone leaves the other working. The following table gives 
 ===================  ===================================================================================
 Reset                Effect
 ===================  ===================================================================================
-``core_rst_n``       Frames in flight dropped, slots and queue empty, frame counters cleared. Stream ports
-                     accept no transfer during the reset. Registers unchanged. Memory accesses return ERROR.
-                     Pending restarts complete.
+``core_rst_n``       Frames in flight dropped, slots, queue and input buffer empty, frame counters cleared.
+                     Stream ports accept no transfer from the first ``core_clk`` edge after ``core_rst_n``
+                     falls until two cycles after it rises. Registers unchanged. Memory accesses return ERROR,
+                     except a read whose data had already crossed back, which completes with OKAY and correct
+                     data. A pending restart completes after the reset.
 ``hresetn``          Registers at reset values, so run is 0 and no interrupt is pending. The core finishes
-                     the frame in progress and accepts no new frame. Memory contents are unchanged, and a memory
+                     the frame whose processing has started and starts no queued frame. Memory contents are unchanged, and a memory
                      write in flight is either done whole or not done.
 ===================  ===================================================================================
 

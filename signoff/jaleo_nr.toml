@@ -11,7 +11,7 @@ design  = "design.json"
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/asap7/jaleo_nr/base/1_synth.v"
+synth = "build/flow/results/asap7/jaleo_nr/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/jaleo_nr/base/6_final.odb"
 gds   = "build/flow/results/asap7/jaleo_nr/base/6_final.gds"
 
