@@ -82,3 +82,54 @@ ci-flow:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# -----------------------------------------------------------------------------
+# Model, vectors and own simulations
+# -----------------------------------------------------------------------------
+
+.PHONY: model-test cases xsim
+model-test cases:
+	$(MAKE) -C $(PROJECT_ROOT)/model $@
+
+xsim:
+	$(PROJECT_ROOT)/scripts/reset_xsim.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF        = signoff run $(PROJECT_ROOT)/signoff/jaleo_nr.toml
+SIGNOFF_OUT    = $(BUILD)/signoff
+CI_PLACED      = $(FLOW_WORK)/results/asap7/jaleo_nr/ci/3_3_place_gp.odb
+
+.PHONY: bench mutants early
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_OUT)/mutants
+
+early:
+	$(SIGNOFF) --early $(CI_PLACED) --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each step runs whatever the earlier ones gave; the last line counts them.
+CI_STEPS := model-test xsim bench mutants ci-flow early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: step $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
