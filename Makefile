@@ -9,7 +9,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: help
 help:
-	@echo "make synth | floorplan | global-place | place | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
+	@echo "make synth | floorplan | global-place | place | cts | route | finish | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
+	@echo "make bump-sources | handoff | signoff"
 
 # -----------------------------------------------------------------------------
 # Physical flow
@@ -22,6 +23,10 @@ FLOW_CORES := 8
 # list is given on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# The platform adds decaps of every Vt to the fill list. Placed after
+# routing, they can break spacing to the wires, so rows get plain fillers.
+FLOW_FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
 # Checks run through pipes, so bash with pipefail keeps their exit status.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
@@ -29,6 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES) \
          DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+         FILL_CELLS="$(FLOW_FILL)" \
          SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
@@ -45,6 +51,17 @@ global-place:
 
 place:
 	$(ORFS) place
+
+# Scan stitching ends the placement, so each stage below starts stitched.
+.PHONY: cts route finish
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 # Timing after placement, at the slow corner with estimated parasitics
 .PHONY: place-timing
@@ -82,6 +99,56 @@ ci-flow:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# -----------------------------------------------------------------------------
+# Supply feed points and hand-off views
+# -----------------------------------------------------------------------------
+
+# Feed points of the bump array for the [power] table of the sign-off
+# configuration, from the grid as built
+BUMP_ODB ?= 6_final.odb
+
+.PHONY: bump-sources
+bump-sources:
+	$(call ORFS_RUN,flow/bump_sources.tcl,bump_sources) BUMP_ODB=$(BUMP_ODB)
+
+FINAL   := $(FLOW_WORK)/results/asap7/jaleo_nr/base
+HANDOFF := $(BUILD)/handoff
+VIEW    = $(call ORFS_RUN,flow/handoff_views.tcl,handoff_$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(1)
+
+.PHONY: handoff
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/jaleo_nr.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/jaleo_nr.v
+	cp $(FINAL)/6_final.spef $(HANDOFF)/jaleo_nr.spef
+	$(call VIEW,lef)
+	$(call VIEW,lib) CORNERS=slow
+	$(call VIEW,lib) CORNERS=fast
+	$(call VIEW,sdc) HANDOFF_MODE=func
+	$(call VIEW,sdc) HANDOFF_MODE=shift
+
+# -----------------------------------------------------------------------------
+# Full sign-off run
+# -----------------------------------------------------------------------------
+
+# From a clean flow folder to GDS, then the sign-off command and the own
+# checks. Every step runs, and the last line counts the failures.
+SIGNOFF_STEPS := signoff-run check-floorplan xsim
+
+.PHONY: signoff signoff-run
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory finish
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: step $$step FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
 
 # -----------------------------------------------------------------------------
 # Model, vectors and own simulations

@@ -75,3 +75,29 @@ export MAX_ROUTING_LAYER       = M7
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.62
+
+# Chains are stitched by location once the cells are placed.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Timing is repaired in the post-tree hook, after the SDC is read again with
+# the tree built. SDC_FILE is unset by then, so the hook takes FLOW_SDC.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Sign-off reads hold one corner at a time on extracted wires, and the
+# fakeram inputs ask for 50 ps of hold at every corner.
+export HOLD_SLACK_MARGIN      = 15
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

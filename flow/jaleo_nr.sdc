@@ -15,3 +15,9 @@ set test_inputs [get_ports {scan_en test_mode}]
 
 set_input_delay -clock core_clk 0 $test_inputs
 set_input_delay -clock hclk     0 -add_delay $test_inputs
+
+# Sign-off holds both inputs constant in every mode, and their input delay
+# counts from the ideal clock, so hold against the built tree would ask for
+# the whole insertion delay in buffers on every scan enable pin. Their hold
+# is not repaired.
+set_false_path -hold -from $test_inputs

@@ -10,10 +10,91 @@ design  = "design.json"
 # Built files
 # -----------------------------------------------------------------------------
 
+# A trial layout elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/jaleo_nr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/jaleo_nr/base/6_final.odb"
-gds   = "build/flow/results/asap7/jaleo_nr/base/6_final.gds"
+synth = "$flow/results/asap7/jaleo_nr/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/jaleo_nr/base/6_final.odb"
+gds   = "$flow/results/asap7/jaleo_nr/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+
+# Bumps on a 50 um grid for each rail, VSS offset by half a pitch in both
+# directions. Each bump's 16 um pad feeds the M9 straps of its net under
+# it, a point a strap. Written by make bump-sources from the built grid.
+[power]
+sources.VDD = [
+  ["M9", 25.680, 26.080],
+  ["M9", 79.680, 26.080],
+  ["M9", 68.880, 26.080],
+  ["M9", 133.680, 26.080],
+  ["M9", 122.880, 26.080],
+  ["M9", 176.880, 26.080],
+  ["M9", 230.880, 26.080],
+  ["M9", 220.080, 26.080],
+  ["M9", 25.680, 76.080],
+  ["M9", 79.680, 76.080],
+  ["M9", 68.880, 76.080],
+  ["M9", 133.680, 76.080],
+  ["M9", 122.880, 76.080],
+  ["M9", 176.880, 76.080],
+  ["M9", 230.880, 76.080],
+  ["M9", 220.080, 76.080],
+  ["M9", 25.680, 126.080],
+  ["M9", 79.680, 126.080],
+  ["M9", 68.880, 126.080],
+  ["M9", 133.680, 126.080],
+  ["M9", 122.880, 126.080],
+  ["M9", 176.880, 126.080],
+  ["M9", 230.880, 126.080],
+  ["M9", 220.080, 126.080],
+  ["M9", 25.680, 176.080],
+  ["M9", 79.680, 176.080],
+  ["M9", 68.880, 176.080],
+  ["M9", 133.680, 176.080],
+  ["M9", 122.880, 176.080],
+  ["M9", 176.880, 176.080],
+  ["M9", 230.880, 176.080],
+  ["M9", 220.080, 176.080]
+]
+sources.VSS = [
+  ["M9", 49.880, 51.080],
+  ["M9", 103.880, 51.080],
+  ["M9", 93.080, 51.080],
+  ["M9", 157.880, 51.080],
+  ["M9", 147.080, 51.080],
+  ["M9", 201.080, 51.080],
+  ["M9", 255.080, 51.080],
+  ["M9", 244.280, 51.080],
+  ["M9", 49.880, 101.080],
+  ["M9", 103.880, 101.080],
+  ["M9", 93.080, 101.080],
+  ["M9", 157.880, 101.080],
+  ["M9", 147.080, 101.080],
+  ["M9", 201.080, 101.080],
+  ["M9", 255.080, 101.080],
+  ["M9", 244.280, 101.080],
+  ["M9", 49.880, 151.080],
+  ["M9", 103.880, 151.080],
+  ["M9", 93.080, 151.080],
+  ["M9", 157.880, 151.080],
+  ["M9", 147.080, 151.080],
+  ["M9", 201.080, 151.080],
+  ["M9", 255.080, 151.080],
+  ["M9", 244.280, 151.080],
+  ["M9", 49.880, 201.080],
+  ["M9", 103.880, 201.080],
+  ["M9", 93.080, 201.080],
+  ["M9", 157.880, 201.080],
+  ["M9", 147.080, 201.080],
+  ["M9", 201.080, 201.080],
+  ["M9", 255.080, 201.080],
+  ["M9", 244.280, 201.080]
+]
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -26,6 +107,70 @@ sdc  = ["constraints/jaleo_nr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/jaleo_nr_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Clock crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two stages of reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.run_q"]
+reason = "run bit of the control register, a level that the core samples through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.restart_request_q", "u_sequencer.restart_ack"]
+reason = "four-phase restart handshake of each stream, request to the core and acknowledge back"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_weight_loader.request_q", "u_ahb_regs.u_weight_loader.core_ack_q", "u_ahb_regs.u_weight_loader.core_active_q"]
+reason = "four-phase memory access handshake, request to the core, acknowledge and the core's active level back"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.g_event[*].u_event_crossing.request_q", "u_ahb_regs.g_event[*].u_event_crossing.ack_q"]
+reason = "four-phase handshake of each frame done and frame error event, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.busy_q", "u_ahb_regs.slot_busy_q"]
+reason = "engine busy and slot busy status levels, read by the host through the STATUS register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_weight_loader.reset_status_q"]
+reason = "core reset status, stretched to span an hclk period, turns core-side AHB accesses into ERROR"
+
+# The host channel register samples host_row in every cycle and is read only
+# beside bus_host_read, which rises at the edge that samples a held row.
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_regs.u_weight_loader.host_row"]
+to     = ["u_sequencer.bus_host_channel"]
+reason = "channel of a host read, sampled every cycle and used only while bus_host_read, qualified by the request synchroniser, is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_weight_loader.g_staging[*].staging_word_q", "u_ahb_regs.u_weight_loader.host_row", "u_ahb_regs.u_weight_loader.host_write", "u_ahb_regs.u_weight_loader.host_state", "u_ahb_regs.u_weight_loader.command_word_q"]
+reason = "staging data and command of a memory access, held from before the request rises until the handshake closes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_weight_loader.read_return_q"]
+reason = "read-return word, held by the core from before its acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_ahb_regs.shift_dense", "u_ahb_regs.shift_gru", "u_ahb_regs.shift_head"]
+reason = "SHIFT register, changed only while no frame is processed, and sampled by each layer at its first sweep"
 
 # -----------------------------------------------------------------------------
 # SRAM models
