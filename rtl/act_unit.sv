@@ -17,6 +17,8 @@ module act_unit
   input  logic [7:0]          drain_address,
   input  logic [4:0]          drain_shift,
   input  logic                drain_hidden,
+  input  logic [5:0]          drain_count,
+  input  logic [4:0]          drain_position,
   input  logic [31:0]         result,
 
   // bias rows from the weight bus
@@ -66,11 +68,14 @@ module act_unit
   localparam logic [7:0] WORK_INPUT_PART   = 8'h98;
   localparam logic [7:0] WORK_HIDDEN_PART  = 8'hA8;
 
-  // The first head sweep may start once the update has written this many h8
-  // words. The engine yields only to broadcast reads and front-end writes,
-  // neither of which comes during that sweep, so it finishes the remaining
-  // words ahead of the broadcast reading them.
+  // The first head sweep may start once every recurrent part is in and the
+  // update has written this many h8 words. The engine yields only to
+  // broadcast reads and front-end writes, neither of which comes during that
+  // sweep, so it finishes the remaining words ahead of the broadcast reading
+  // them. A short last GRU sweep leaves the early words written before its
+  // drain arrives, which is why the recurrent parts are waited for as well.
   localparam int HEAD_READY_WORDS = 6;
+  localparam int HIDDEN_WORDS     = HIDDEN / 4;
 
   // ---------------------------------------------------------------------------
   // Arithmetic
@@ -124,65 +129,132 @@ module act_unit
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
-  // Drain tag and count
+  // Drain segments
   // ---------------------------------------------------------------------------
 
-  logic        tag_clk;
-  logic [1:0]  function_q;
-  logic [1:0]  target_q;
-  logic [7:0]  address_q;
+  // The second segment of a drain follows the first without a gap, so each
+  // segment's tags go into the other of two sets and every result carries
+  // its set down the pipeline. Both segments have the same shift. The
+  // position is the task index modulo 32 and picks the bias word and the
+  // place in the packed word.
+  logic        shift_clk;
   logic [4:0]  shift_q;
   logic [33:0] half_q;
   logic [33:0] half_minus_one_q;
-  logic        hidden_q;
+  logic        set_q;
   logic        drain_active_q;
-  logic [4:0]  drain_count_q;
+  logic [5:0]  drain_left_q;
+  logic [4:0]  position_q;
+  logic        next_set;
+  logic [4:0]  next_position;
 
-  clock_gate u_tag_gate (
+  clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (drain_start),
     .test_enable (scan_en),
-    .gated_clk   (tag_clk)
+    .gated_clk   (shift_clk)
   );
 
   // rounding constants of the shift: half, and half minus one
-  always_ff @(posedge tag_clk) begin
-    function_q       <= drain_function;
-    target_q         <= drain_target;
-    address_q        <= drain_address;
+  always_ff @(posedge shift_clk) begin
     shift_q          <= drain_shift;
     half_q           <= (drain_shift == 5'd0) ? 34'd0 : 34'd1 << (drain_shift - 5'd1);
     half_minus_one_q <= (drain_shift == 5'd0) ? 34'd0 : (34'd1 << (drain_shift - 5'd1)) - 34'd1;
-    hidden_q         <= drain_hidden;
   end
+
+  assign next_set      = drain_start ? !set_q : set_q;
+  assign next_position = drain_start ? drain_position : position_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      set_q          <= 1'b0;
       drain_active_q <= 1'b0;
-      drain_count_q  <= '0;
-    end else if (drain_start) begin
-      drain_active_q <= 1'b1;
-      drain_count_q  <= 5'd1;
-    end else if (drain_active_q) begin
-      drain_count_q <= drain_count_q + 5'd1;
-      if (drain_count_q == 5'(LANES - 1)) begin
-        drain_active_q <= 1'b0;
+      drain_left_q   <= '0;
+      position_q     <= '0;
+    end else begin
+      set_q <= next_set;
+      if (drain_start) begin
+        drain_active_q <= drain_count != 6'd1;
+        drain_left_q   <= drain_count - 6'd1;
+      end else if (drain_active_q) begin
+        drain_left_q <= drain_left_q - 6'd1;
+        if (drain_left_q == 6'd1) begin
+          drain_active_q <= 1'b0;
+        end
+      end
+      if (drain_start || drain_active_q) begin
+        position_q <= next_position + 5'd1;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag sets
+  // ---------------------------------------------------------------------------
+
+  logic        front_load;
+  logic        s4_set_q;
+  logic [1:0]  set_function [2];
+  logic [1:0]  set_target   [2];
+  logic        set_hidden   [2];
+  logic [7:0]  set_address  [2];
+
+  // The word address of a set moves on as each word of its segment is packed.
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic       load;
+    logic       word_done;
+    logic       tag_clk;
+    logic [1:0] function_q;
+    logic [1:0] target_q;
+    logic       hidden_q;
+    logic       address_clk;
+    logic [7:0] address_q;
+
+    assign load      = drain_start && set_q != 1'(set);
+    assign word_done = front_load && s4_set_q == 1'(set);
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      function_q <= drain_function;
+      target_q   <= drain_target;
+      hidden_q   <= drain_hidden;
+    end
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (load || word_done),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address_q <= load ? drain_address : address_q + 8'd1;
+    end
+
+    assign set_function[set] = function_q;
+    assign set_target[set]   = target_q;
+    assign set_hidden[set]   = hidden_q;
+    assign set_address[set]  = address_q;
   end
 
   // ---------------------------------------------------------------------------
   // Bias row and input register
   // ---------------------------------------------------------------------------
 
-  // A bias row passes the weight register two cycles before the first of its
-  // eight results reaches the input register, which takes the result and its
+  // A bias row passes the weight register two cycles before the first result
+  // that uses it reaches the input register, which takes the result and its
   // bias word together.
   logic                bias_clk;
   logic [ROW_BITS-1:0] bias_q;
-  logic [4:0]          next_index;
   logic                in_valid_q;
   logic [4:0]          in_index_q;
+  logic                in_set_q;
   logic signed [31:0]  in_sum_q;
   logic signed [31:0]  in_bias_q;
 
@@ -197,21 +269,21 @@ module act_unit
     bias_q <= weight_row;
   end
 
-  assign next_index = drain_start ? 5'd0 : drain_count_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
       in_index_q <= '0;
+      in_set_q   <= 1'b0;
     end else begin
       in_valid_q <= drain_start || drain_active_q;
-      in_index_q <= next_index;
+      in_index_q <= next_position;
+      in_set_q   <= next_set;
     end
   end
 
   always_ff @(posedge clk) begin
     in_sum_q  <= result;
-    in_bias_q <= bias_q[32 * next_index[2:0] +: 32];
+    in_bias_q <= bias_q[32 * next_position[2:0] +: 32];
   end
 
   // ---------------------------------------------------------------------------
@@ -220,15 +292,18 @@ module act_unit
 
   logic               s1_valid_q;
   logic [4:0]         s1_index_q;
+  logic               s1_set_q;
   logic signed [32:0] s1_sum_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid_q <= 1'b0;
       s1_index_q <= '0;
+      s1_set_q   <= 1'b0;
     end else begin
       s1_valid_q <= in_valid_q;
       s1_index_q <= in_index_q;
+      s1_set_q   <= in_set_q;
     end
   end
 
@@ -247,6 +322,7 @@ module act_unit
   logic signed [33:0] round_down;
   logic               s2_valid_q;
   logic [4:0]         s2_index_q;
+  logic               s2_set_q;
   logic signed [33:0] s2_round_q;
 
   assign round_up   = 34'(s1_sum_q) + $signed(half_q);
@@ -256,9 +332,11 @@ module act_unit
     if (rst) begin
       s2_valid_q <= 1'b0;
       s2_index_q <= '0;
+      s2_set_q   <= 1'b0;
     end else begin
       s2_valid_q <= s1_valid_q;
       s2_index_q <= s1_index_q;
+      s2_set_q   <= s1_set_q;
     end
   end
 
@@ -270,17 +348,25 @@ module act_unit
   // Shift and saturate
   // ---------------------------------------------------------------------------
 
+  // The function is taken from its set here, so the activation below
+  // selects on a register.
   logic               s3_valid_q;
   logic [4:0]         s3_index_q;
+  logic               s3_set_q;
+  logic [1:0]         s3_function_q;
   logic signed [15:0] s3_pre_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_valid_q <= 1'b0;
-      s3_index_q <= '0;
+      s3_valid_q    <= 1'b0;
+      s3_index_q    <= '0;
+      s3_set_q      <= 1'b0;
+      s3_function_q <= FUNCTION_TANH8;
     end else begin
-      s3_valid_q <= s2_valid_q;
-      s3_index_q <= s2_index_q;
+      s3_valid_q    <= s2_valid_q;
+      s3_index_q    <= s2_index_q;
+      s3_set_q      <= s2_set_q;
+      s3_function_q <= set_function[s2_set_q];
     end
   end
 
@@ -294,26 +380,34 @@ module act_unit
 
   logic        s4_valid_q;
   logic [4:0]  s4_index_q;
+  logic [1:0]  s4_function_q;
+  logic [1:0]  s4_target_q;
   logic [15:0] s4_value_q;
   logic [15:0] activation;
 
   always_comb begin
     activation = s3_pre_q;
-    if (function_q == FUNCTION_TANH8) begin
+    if (s3_function_q == FUNCTION_TANH8) begin
       activation = {8'd0, tanh_q7(s3_pre_q)};
     end
-    if (function_q == FUNCTION_SIGMOID8) begin
+    if (s3_function_q == FUNCTION_SIGMOID8) begin
       activation = {8'd0, sigmoid8(s3_pre_q)};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_valid_q <= 1'b0;
-      s4_index_q <= '0;
+      s4_valid_q    <= 1'b0;
+      s4_index_q    <= '0;
+      s4_set_q      <= 1'b0;
+      s4_function_q <= FUNCTION_TANH8;
+      s4_target_q   <= TARGET_MEMORY;
     end else begin
-      s4_valid_q <= s3_valid_q;
-      s4_index_q <= s3_index_q;
+      s4_valid_q    <= s3_valid_q;
+      s4_index_q    <= s3_index_q;
+      s4_set_q      <= s3_set_q;
+      s4_function_q <= s3_function_q;
+      s4_target_q   <= set_target[s3_set_q];
     end
   end
 
@@ -325,52 +419,66 @@ module act_unit
   // Gains and taps
   // ---------------------------------------------------------------------------
 
-  assign gain_valid = s4_valid_q && target_q == TARGET_GAIN;
+  assign gain_valid = s4_valid_q && s4_target_q == TARGET_GAIN;
   assign gain_index = s4_index_q;
   assign gain_value = s4_value_q[7:0];
-  assign tap_valid  = s4_valid_q && target_q == TARGET_TAP;
+  assign tap_valid  = s4_valid_q && s4_target_q == TARGET_TAP;
   assign tap_value  = s4_value_q[7:0];
 
   // ---------------------------------------------------------------------------
   // Word packing
   // ---------------------------------------------------------------------------
 
+  // A segment that ends inside a word leaves it in its pack register for the
+  // next segment of the same area. When LANES is not a multiple of 4, input
+  // parts stay open across the recurrent-part drains, and the gate area can
+  // still be open at the first input-part drain, so the input parts get a
+  // register of their own.
+  localparam int PACKERS = (LANES % 4 != 0 || (2 * HIDDEN % LANES) % 8 != 0) ? 2 : 1;
+
   logic        pack_push;
   logic        pack_halves;
   logic        pack_end;
-  logic [2:0]  pack_word;
-  logic        pack_clk;
-  logic [55:0] pack_q;
+  logic        pack_area;
+  logic [55:0] pack_q [PACKERS];
+  logic [55:0] pack_held;
   logic [63:0] pack_word_data;
 
-  assign pack_push   = s4_valid_q && target_q == TARGET_MEMORY;
-  assign pack_halves = function_q == FUNCTION_LINEAR16;
+  assign pack_push   = s4_valid_q && s4_target_q == TARGET_MEMORY;
+  assign pack_halves = s4_function_q == FUNCTION_LINEAR16;
   assign pack_end    = pack_halves ? (s4_index_q[1:0] == 2'd3) : (s4_index_q[2:0] == 3'd7);
-  assign pack_word   = pack_halves ? s4_index_q[4:2] : {1'b0, s4_index_q[4:3]};
-
-  clock_gate u_pack_gate (
-    .clk         (clk),
-    .enable      (pack_push),
-    .test_enable (scan_en),
-    .gated_clk   (pack_clk)
-  );
+  assign pack_area   = PACKERS > 1 && pack_halves && !set_hidden[s4_set_q];
 
   // results enter at the top and move down, so the first ends in the low bits
-  always_ff @(posedge pack_clk) begin
-    if (pack_halves) begin
-      pack_q <= {s4_value_q, pack_q[55:16]};
-    end else begin
-      pack_q <= {s4_value_q[7:0], pack_q[55:8]};
+  for (genvar area = 0; area < PACKERS; area++) begin : g_pack
+    logic        pack_clk;
+    logic [55:0] register_q;
+
+    clock_gate u_pack_gate (
+      .clk         (clk),
+      .enable      (pack_push && pack_area == 1'(area)),
+      .test_enable (scan_en),
+      .gated_clk   (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      if (pack_halves) begin
+        register_q <= {s4_value_q, register_q[55:16]};
+      end else begin
+        register_q <= {s4_value_q[7:0], register_q[55:8]};
+      end
     end
+
+    assign pack_q[area] = register_q;
   end
 
-  assign pack_word_data = pack_halves ? {s4_value_q, pack_q[55:8]} : {s4_value_q[7:0], pack_q};
+  assign pack_held      = pack_q[PACKERS > 1 ? pack_area : 1'b0];
+  assign pack_word_data = pack_halves ? {s4_value_q, pack_held[55:8]} : {s4_value_q[7:0], pack_held};
 
   // ---------------------------------------------------------------------------
   // Front-end write
   // ---------------------------------------------------------------------------
 
-  logic        front_load;
   logic        front_accept;
   logic        front_clk;
   logic        front_pending_q;
@@ -388,7 +496,7 @@ module act_unit
   );
 
   always_ff @(posedge front_clk) begin
-    front_address_q <= address_q + 8'(pack_word);
+    front_address_q <= set_address[s4_set_q];
     front_data_q    <= pack_word_data;
   end
 
@@ -398,9 +506,20 @@ module act_unit
       front_hidden_q  <= 1'b0;
     end else if (front_load) begin
       front_pending_q <= 1'b1;
-      front_hidden_q  <= hidden_q;
+      front_hidden_q  <= set_hidden[s4_set_q];
     end else if (front_accept) begin
       front_pending_q <= 1'b0;
+    end
+  end
+
+  // Words complete at least four results apart, which the single front
+  // register relies on.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(front_load && front_pending_q && !front_accept))
+        else $error("front-end word overwritten before its write");
+      assert (!(drain_start && drain_active_q))
+        else $error("drain segment started over another");
     end
   end
 
@@ -581,7 +700,7 @@ module act_unit
 
   assign state_busy       = active_q;
   assign state_loaded     = loaded_q;
-  assign state_head_ready = head_ready_q;
+  assign state_head_ready = head_ready_q && hidden_words_q == 5'(HIDDEN_WORDS);
 
   // hidden-part words written so far in this frame
   always_ff @(posedge clk) begin

@@ -34,7 +34,7 @@ module deep_filter
   output logic [63:0]  beat_data
 );
 
-  localparam int TAP_ENTRIES  = LANES;
+  localparam int TAP_ENTRIES  = LANES + 8;
   localparam int TAP_POINTER  = $clog2(TAP_ENTRIES);
   localparam int PAIRS        = DF_BINS / 2;
   localparam int OUT_ENTRIES  = 2;
@@ -43,8 +43,8 @@ module deep_filter
   // Tap buffer
   // ---------------------------------------------------------------------------
 
-  // Taps pair up into complex entries, so LANES entries hold the 2 * LANES taps
-  // that the sequencer counts on.
+  // Taps pair up into complex entries, so LANES + 8 entries hold the
+  // 2 * LANES + 16 taps that the sequencer counts on.
   logic                   tap_odd;
   logic                   tap_push;
   logic                   tap_pop;

@@ -279,17 +279,22 @@ module jaleo_nr
   logic                 bus_row_valid;
   logic                 bus_row_bias;
   logic [1:0]           bus_row_channel;
+  logic                 bus_row_advance;
+  logic                 bus_slot_valid;
+  logic [4:0]           bus_slot_offset;
   logic                 bus_host_read;
   logic [1:0]           bus_host_channel;
   logic                 bus_host_read_valid;
   logic [255:0]         bus_host_read_data;
   logic [255:0]         weight_row;
   logic                 weight_bias;
+  logic [8*LANES-1:0]   lane_weights;
 
   logic [7:0]           broadcast_element;
   logic                 broadcast_valid;
   logic                 broadcast_first;
   logic                 broadcast_last;
+  logic                 broadcast_split;
   logic                 broadcast_shift;
   logic [31:0]          mac_result;
 
@@ -299,6 +304,8 @@ module jaleo_nr
   logic [7:0]           drain_address;
   logic [4:0]           drain_shift;
   logic                 drain_hidden;
+  logic [5:0]           drain_count;
+  logic [4:0]           drain_position;
   logic                 state_load;
   logic [7:0]           state_base;
   logic                 state_present;
@@ -345,6 +352,9 @@ module jaleo_nr
     .bus_row_valid         (bus_row_valid),
     .bus_row_bias          (bus_row_bias),
     .bus_row_channel       (bus_row_channel),
+    .bus_row_advance       (bus_row_advance),
+    .bus_slot_valid        (bus_slot_valid),
+    .bus_slot_offset       (bus_slot_offset),
     .bus_host_read         (bus_host_read),
     .bus_host_channel      (bus_host_channel),
     .bus_host_read_valid   (bus_host_read_valid),
@@ -358,6 +368,7 @@ module jaleo_nr
     .broadcast_valid       (broadcast_valid),
     .broadcast_first       (broadcast_first),
     .broadcast_last        (broadcast_last),
+    .broadcast_split       (broadcast_split),
     .broadcast_shift       (broadcast_shift),
     .drain_start           (drain_start),
     .drain_function        (drain_function),
@@ -365,6 +376,8 @@ module jaleo_nr
     .drain_address         (drain_address),
     .drain_shift           (drain_shift),
     .drain_hidden          (drain_hidden),
+    .drain_count           (drain_count),
+    .drain_position        (drain_position),
     .state_load            (state_load),
     .state_base            (state_base),
     .state_present         (state_present),
@@ -392,10 +405,14 @@ module jaleo_nr
     .row_valid       (bus_row_valid),
     .row_bias        (bus_row_bias),
     .row_channel     (bus_row_channel),
+    .row_advance     (bus_row_advance),
+    .slot_valid      (bus_slot_valid),
+    .slot_offset     (bus_slot_offset),
     .host_read       (bus_host_read),
     .host_channel    (bus_host_channel),
     .weight_row      (weight_row),
     .weight_bias     (weight_bias),
+    .lane_weights    (lane_weights),
     .host_read_valid (bus_host_read_valid),
     .host_read_data  (bus_host_read_data)
   );
@@ -404,11 +421,12 @@ module jaleo_nr
     .clk               (core_clk),
     .rst               (core_rst),
     .scan_en           (scan_en),
-    .weight_row        (weight_row),
+    .lane_weights      (lane_weights),
     .broadcast_element (broadcast_element),
     .broadcast_valid   (broadcast_valid),
     .broadcast_first   (broadcast_first),
     .broadcast_last    (broadcast_last),
+    .broadcast_split   (broadcast_split),
     .broadcast_shift   (broadcast_shift),
     .result            (mac_result)
   );
@@ -423,6 +441,8 @@ module jaleo_nr
     .drain_address    (drain_address),
     .drain_shift      (drain_shift),
     .drain_hidden     (drain_hidden),
+    .drain_count      (drain_count),
+    .drain_position   (drain_position),
     .result           (mac_result),
     .weight_row       (weight_row),
     .weight_bias      (weight_bias),

@@ -9,11 +9,12 @@ module mac_array
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic [ROW_BITS-1:0]  weight_row,
+  input  logic [8*LANES-1:0]   lane_weights,
   input  logic [7:0]           broadcast_element,
   input  logic                 broadcast_valid,
   input  logic                 broadcast_first,
   input  logic                 broadcast_last,
+  input  logic                 broadcast_split,
   input  logic                 broadcast_shift,
   output logic [31:0]          result
 );
@@ -22,15 +23,10 @@ module mac_array
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int GROUP_LANES   = 4;
-  localparam int LEVEL2_COPIES = (LANES + GROUP_LANES - 1) / GROUP_LANES;
-  localparam int LEVEL1_COPIES = (LEVEL2_COPIES + GROUP_LANES - 1) / GROUP_LANES;
-
-  // Below 32 lanes the weight row needs a two-row window in the weight bus,
-  // which this design does not build.
-  if (LANES != 32) begin : g_lanes_check
-    $fatal(1, "mac_array supports LANES = 32 only");
-  end
+  localparam int GROUP_LANES    = 4;
+  localparam int LEVEL2_COPIES  = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+  localparam int LEVEL1_COPIES  = (LEVEL2_COPIES + GROUP_LANES - 1) / GROUP_LANES;
+  localparam int CANDIDATE_LANE = (2 * HIDDEN) % LANES;
 
   // ---------------------------------------------------------------------------
   // Broadcast level 1
@@ -43,6 +39,7 @@ module mac_array
     logic       valid_q;
     logic       first_q;
     logic       last_q;
+    logic       split_q;
     logic       shift_q;
 
     (* keep *)
@@ -52,11 +49,13 @@ module mac_array
         valid_q <= 1'b0;
         first_q <= 1'b0;
         last_q  <= 1'b0;
+        split_q <= 1'b0;
         shift_q <= 1'b0;
       end else begin
         valid_q <= broadcast_valid;
         first_q <= broadcast_first;
         last_q  <= broadcast_last;
+        split_q <= broadcast_split;
         shift_q <= broadcast_shift;
       end
     end
@@ -73,6 +72,7 @@ module mac_array
     logic       valid_q;
     logic       first_q;
     logic       last_q;
+    logic       split_q;
     logic       shift_q;
 
     (* keep *)
@@ -82,11 +82,13 @@ module mac_array
         valid_q <= 1'b0;
         first_q <= 1'b0;
         last_q  <= 1'b0;
+        split_q <= 1'b0;
         shift_q <= 1'b0;
       end else begin
         valid_q <= g_level1[SOURCE].valid_q;
         first_q <= g_level1[SOURCE].first_q;
         last_q  <= g_level1[SOURCE].last_q;
+        split_q <= g_level1[SOURCE].split_q;
         shift_q <= g_level1[SOURCE].shift_q;
       end
     end
@@ -100,18 +102,32 @@ module mac_array
 
   assign chain[LANES] = '0;
 
+  // In the GRU sweep that holds both gates and candidates, the restart at
+  // cycle 64 is flagged as split and the gate lanes below CANDIDATE_LANE
+  // ignore it, so they keep one dot product over the whole sweep.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int GROUP = lane / GROUP_LANES;
+
+    logic first;
+    logic last;
+
+    if (lane < CANDIDATE_LANE) begin : g_gate_lane
+      assign first = g_level2[GROUP].first_q && !g_level2[GROUP].split_q;
+      assign last  = g_level2[GROUP].last_q && !g_level2[GROUP].split_q;
+    end else begin : g_candidate_lane
+      assign first = g_level2[GROUP].first_q;
+      assign last  = g_level2[GROUP].last_q;
+    end
 
     mac_lane u_lane (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .weight    (weight_row[8 * lane +: 8]),
+      .weight    (lane_weights[8 * lane +: 8]),
       .element   (g_level2[GROUP].element_q),
       .valid     (g_level2[GROUP].valid_q),
-      .first     (g_level2[GROUP].first_q),
-      .last      (g_level2[GROUP].last_q),
+      .first     (first),
+      .last      (last),
       .shift     (g_level2[GROUP].shift_q),
       .chain_in  (chain[lane + 1]),
       .chain_out (chain[lane])

@@ -51,6 +51,9 @@ module sequencer
   output logic                                  bus_row_valid,
   output logic                                  bus_row_bias,
   output logic [1:0]                            bus_row_channel,
+  output logic                                  bus_row_advance,
+  output logic                                  bus_slot_valid,
+  output logic [4:0]                            bus_slot_offset,
   output logic                                  bus_host_read,
   output logic [1:0]                            bus_host_channel,
   input  logic                                  bus_host_read_valid,
@@ -68,6 +71,7 @@ module sequencer
   output logic                                  broadcast_valid,
   output logic                                  broadcast_first,
   output logic                                  broadcast_last,
+  output logic                                  broadcast_split,
   output logic                                  broadcast_shift,
 
   // activation unit
@@ -77,6 +81,8 @@ module sequencer
   output logic [7:0]                            drain_address,
   output logic [4:0]                            drain_shift,
   output logic                                  drain_hidden,
+  output logic [5:0]                            drain_count,
+  output logic [4:0]                            drain_position,
   output logic                                  state_load,
   output logic [7:0]                            state_base,
   output logic                                  state_present,
@@ -120,26 +126,44 @@ module sequencer
   localparam logic [7:0] WORK_INPUT_PART   = 8'h98;
   localparam logic [7:0] WORK_HIDDEN_PART  = 8'hA8;
 
-  // bias row offsets of each layer, 8 biases a row
+  // bias index of task 0 of each kind of output, 8 biases a row
   localparam int BIAS_DENSE        = 0;
-  localparam int BIAS_GATES        = 8;
-  localparam int BIAS_INPUT_PART   = 24;
-  localparam int BIAS_HIDDEN_PART  = 32;
-  localparam int BIAS_HEADS        = 40;
+  localparam int BIAS_GATES        = 64;
+  localparam int BIAS_HIDDEN_PART  = 128;
+  localparam int BIAS_HEADS        = 320;
 
-  localparam int CANDIDATE_SWEEP   = 2 * HIDDEN / LANES;
-  localparam int TAPS_PER_SWEEP    = LANES;
-  localparam int TAP_CREDITS       = 2 * LANES;
+  // Sweeps that hold two kinds of task split at a lane: gates and candidates
+  // in the GRU, gains and taps in the heads. A split lane of 0 means that the
+  // sweep holds the second kind only.
+  localparam int CANDIDATE_TASK    = 2 * HIDDEN;
+  localparam int CANDIDATE_SWEEP   = CANDIDATE_TASK / LANES;
+  localparam int CANDIDATE_LANE    = CANDIDATE_TASK % LANES;
+  localparam int GAIN_SWEEP        = GAINS / LANES;
+  localparam int GAIN_LANE         = GAINS % LANES;
+
+  localparam int DENSE_LAST_BUSY   = HIDDEN - (DENSE_SWEEPS - 1) * LANES;
+  localparam int GRU_LAST_BUSY     = 3 * HIDDEN - (GRU_SWEEPS - 1) * LANES;
+  localparam int HEAD_LAST_BUSY    = HEAD_OUTPUTS - (HEAD_SWEEPS - 1) * LANES;
+
+  // Credits cover two sweeps of taps and 16 more. A sweep's taps mostly end
+  // inside a bin, whose credits return only after the next sweep's taps
+  // complete it, and the 16 keep that open bin from holding the next sweep.
+  localparam int TAP_CREDITS       = 2 * LANES + 16;
   localparam int TAP_RELEASE       = 2 * DF_ORDER;
+
+  // Below 32 lanes the weight window adds one stage between the weight
+  // register and the lanes.
+  localparam int WINDOW_STAGES     = LANES < 32 ? 1 : 0;
 
   // Pipeline offsets from the plan register (cycle 0). A sweep's last
   // element is captured into the chain at cycle 8, lane 0 leaves the chain at
-  // cycle 9, and each group of eight results needs its bias row in the act
-  // unit two cycles before the group arrives.
+  // cycle 9, and each bias row must reach the act unit two cycles before the
+  // first result that uses it. The window delays the results but not the
+  // bias rows.
   localparam int SHIFT_FIRST_AGE   = 3;
   localparam int SHIFT_LAST_AGE    = SHIFT_FIRST_AGE + LANES - 2;
-  localparam int BIAS_FIRST_AGE    = 3;
-  localparam int DRAIN_START_AGE   = 9;
+  localparam int BIAS_FIRST_AGE    = 3 + WINDOW_STAGES;
+  localparam int DRAIN_START_AGE   = 9 + WINDOW_STAGES;
   localparam int AGE_IDLE          = 63;
 
   // ---------------------------------------------------------------------------
@@ -211,6 +235,7 @@ module sequencer
   logic        frame_active_q;
   logic [1:0]  layer_q;
   logic [3:0]  sweep_q;
+  logic [8:0]  sweep_task_q;
   logic [6:0]  cycle_q;
   logic        in_sweep_q;
   logic [1:0]  frame_stream_q;
@@ -220,6 +245,8 @@ module sequencer
   logic [4:0]  shift_head_q;
   logic [5:0]  age_q;
   logic [6:0]  credits_q;
+  logic        bias_slot_q;
+  logic [6:0]  bias_row_q;
 
   // ---------------------------------------------------------------------------
   // Sweep shape
@@ -227,54 +254,70 @@ module sequencer
 
   logic [6:0] last_cycle;
   logic       last_sweep;
+  logic [5:0] busy;
+  logic [5:0] split;
+  logic [5:0] sweep_taps;
   logic       candidate;
+  logic       restart_split;
   logic       sweep_end;
   logic       element_first;
   logic       element_last;
-  logic       tap_sweep;
 
   always_comb begin
     case (layer_q)
       LAYER_DENSE: begin
         last_cycle = 7'(DENSE_LENGTH - 1);
         last_sweep = sweep_q == 4'(DENSE_SWEEPS - 1);
+        busy       = last_sweep ? 6'(DENSE_LAST_BUSY) : 6'(LANES);
+        split      = busy;
       end
       LAYER_GRU: begin
         last_cycle = 7'(GRU_LENGTH - 1);
         last_sweep = sweep_q == 4'(GRU_SWEEPS - 1);
+        busy       = last_sweep ? 6'(GRU_LAST_BUSY) : 6'(LANES);
+        if (sweep_q < 4'(CANDIDATE_SWEEP)) begin
+          split = busy;
+        end else if (sweep_q == 4'(CANDIDATE_SWEEP)) begin
+          split = 6'(CANDIDATE_LANE);
+        end else begin
+          split = 6'd0;
+        end
       end
       default: begin
         last_cycle = 7'(HEAD_LENGTH - 1);
         last_sweep = sweep_q == 4'(HEAD_SWEEPS - 1);
+        busy       = last_sweep ? 6'(HEAD_LAST_BUSY) : 6'(LANES);
+        if (sweep_q < 4'(GAIN_SWEEP)) begin
+          split = busy;
+        end else if (sweep_q == 4'(GAIN_SWEEP)) begin
+          split = 6'(GAIN_LANE);
+        end else begin
+          split = 6'd0;
+        end
       end
     endcase
   end
 
   // Candidate lanes restart at cycle 64, so the input and recurrent parts
-  // leave as two dot products.
+  // leave as two dot products. In the sweep shared with gates the restart is
+  // split and reaches only the lanes from CANDIDATE_LANE up.
   assign candidate     = layer_q == LAYER_GRU && sweep_q >= 4'(CANDIDATE_SWEEP);
+  assign restart_split = CANDIDATE_LANE != 0 && layer_q == LAYER_GRU && sweep_q == 4'(CANDIDATE_SWEEP);
   assign sweep_end     = cycle_q == last_cycle;
   assign element_first = cycle_q == 7'd0 || (candidate && cycle_q == 7'(HIDDEN));
   assign element_last  = sweep_end || (candidate && cycle_q == 7'(HIDDEN - 1));
-  assign tap_sweep     = layer_q == LAYER_HEADS && sweep_q != 4'd0;
+  assign sweep_taps    = layer_q == LAYER_HEADS ? busy - split : 6'd0;
 
   // ---------------------------------------------------------------------------
   // Start conditions and slot choice
   // ---------------------------------------------------------------------------
 
-  logic [5:0] bias_age;
-  logic [1:0] bias_index;
-  logic       bias_slot;
-  logic       start_ok;
-  logic       go;
-  logic       sweep_start;
-  logic       frame_start;
-  logic       frame_finish;
-
-  // one bias row every eight cycles of the drain
-  assign bias_age   = age_q - 6'(BIAS_FIRST_AGE);
-  assign bias_slot  = age_q >= 6'(BIAS_FIRST_AGE) && bias_age < 6'(LANES) && bias_age[2:0] == 3'd0;
-  assign bias_index = bias_age[4:3];
+  logic start_ok;
+  logic window_ready;
+  logic go;
+  logic sweep_start;
+  logic frame_start;
+  logic frame_finish;
 
   always_comb begin
     if (!frame_active_q) begin
@@ -284,12 +327,12 @@ module sequencer
         LAYER_DENSE: start_ok = 1'b1;
         LAYER_GRU:   start_ok = sweep_q != 4'd0 || state_loaded;
         default:     start_ok = sweep_q == 4'd0 ? (state_head_ready && output_idle)
-                                                : credits_q >= 7'(TAPS_PER_SWEEP);
+                                                : credits_q >= 7'(sweep_taps);
       endcase
     end
   end
 
-  assign go           = !bias_slot && (in_sweep_q || start_ok);
+  assign go           = !bias_slot_q && window_ready && (in_sweep_q || start_ok);
   assign sweep_start  = go && !in_sweep_q;
   assign frame_start  = sweep_start && !frame_active_q;
   assign frame_finish = go && sweep_end && last_sweep && layer_q == LAYER_HEADS;
@@ -304,6 +347,7 @@ module sequencer
       frame_active_q <= 1'b0;
       layer_q        <= LAYER_DENSE;
       sweep_q        <= '0;
+      sweep_task_q   <= '0;
       cycle_q        <= '0;
       in_sweep_q     <= 1'b0;
     end else if (go) begin
@@ -312,32 +356,115 @@ module sequencer
       in_sweep_q     <= !sweep_end;
       if (sweep_end) begin
         if (last_sweep) begin
-          sweep_q <= '0;
-          layer_q <= (layer_q == LAYER_HEADS) ? LAYER_DENSE : layer_q + 2'd1;
+          sweep_q      <= '0;
+          sweep_task_q <= '0;
+          layer_q      <= (layer_q == LAYER_HEADS) ? LAYER_DENSE : layer_q + 2'd1;
         end else begin
-          sweep_q <= sweep_q + 4'd1;
+          sweep_q      <= sweep_q + 4'd1;
+          sweep_task_q <= sweep_task_q + 9'(LANES);
         end
       end
     end
   end
 
-  // weight row of the next element, in image order
-  logic        row_clk;
-  logic [10:0] row_q;
+  // ---------------------------------------------------------------------------
+  // Weight rows
+  // ---------------------------------------------------------------------------
 
-  clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (go || rst),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
+  logic        row_read;
+  logic        row_advance;
+  logic [4:0]  row_offset;
+  logic [10:0] row_next;
 
-  always_ff @(posedge row_clk) begin
-    if (rst || frame_finish) begin
-      row_q <= '0;
-    end else begin
-      row_q <= row_q + 11'd1;
+  if (LANES < 32) begin : g_window
+
+    // The window of two rows at the weight register, as the next slot finds
+    // it: empty, its row as the high row, its row as the low row with the
+    // high row lost to a bias row, or both rows in place.
+    localparam logic [1:0] WINDOW_EMPTY = 2'd0;
+    localparam logic [1:0] WINDOW_HIGH  = 2'd1;
+    localparam logic [1:0] WINDOW_LOW   = 2'd2;
+    localparam logic [1:0] WINDOW_FULL  = 2'd3;
+
+    logic        position_clk;
+    logic [15:0] position_q;
+    logic [1:0]  window_q;
+    logic [10:0] slot_row;
+    logic        row_crossed;
+    logic        fill;
+
+    assign slot_row     = position_q[15:5];
+    assign row_crossed  = 6'(position_q[4:0]) + busy >= 6'd32;
+    assign window_ready = window_q != WINDOW_EMPTY;
+
+    // A frame's first slot needs rows 0 and 1, so one cycle reads row 0
+    // before it. The fill waits for the start conditions, because the host
+    // may still be writing the banks.
+    assign fill        = !bias_slot_q && window_q == WINDOW_EMPTY && (in_sweep_q || start_ok);
+    assign row_read    = fill || (go && window_q != WINDOW_FULL);
+    assign row_advance = window_q == WINDOW_HIGH;
+    assign row_offset  = position_q[4:0];
+    assign row_next    = fill ? slot_row : slot_row + 11'd1;
+
+    clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (go || rst),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      if (rst || frame_finish) begin
+        position_q <= '0;
+      end else begin
+        position_q <= position_q + 16'(busy);
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_q <= WINDOW_EMPTY;
+      end else if (go) begin
+        if (frame_finish) begin
+          window_q <= WINDOW_EMPTY;
+        end else begin
+          window_q <= row_crossed ? WINDOW_HIGH : WINDOW_FULL;
+        end
+      end else if (bias_slot_q) begin
+        if (window_q != WINDOW_EMPTY) begin
+          window_q <= WINDOW_LOW;
+        end
+      end else if (fill) begin
+        window_q <= WINDOW_HIGH;
+      end
+    end
+
+  end else begin : g_row
+
+    logic        row_clk;
+    logic [10:0] row_q;
+
+    assign window_ready = 1'b1;
+    assign row_read     = go;
+    assign row_advance  = 1'b0;
+    assign row_offset   = 5'd0;
+    assign row_next     = row_q;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (go || rst),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (rst || frame_finish) begin
+        row_q <= '0;
+      end else begin
+        row_q <= row_q + 11'd1;
+      end
+    end
+
   end
 
   // ---------------------------------------------------------------------------
@@ -392,7 +519,7 @@ module sequencer
       credits_q <= 7'(TAP_CREDITS);
     end else begin
       credits_q <= credits_q
-                 - ((sweep_start && tap_sweep) ? 7'(TAPS_PER_SWEEP) : 7'd0)
+                 - (sweep_start ? 7'(sweep_taps) : 7'd0)
                  + (tap_release ? 7'(TAP_RELEASE) : 7'd0);
     end
   end
@@ -401,57 +528,67 @@ module sequencer
   // Drain events
   // ---------------------------------------------------------------------------
 
-  // Each dot-product end starts one drain of LANES results. The age counts
-  // plan cycles from that end and times the chain shifts, the bias rows and
-  // the act unit start; ends are at least 64 cycles apart.
+  // Each dot-product end starts one drain of the lanes' results, in up to two
+  // segments with their own tags: lanes below the split, then the busy lanes
+  // from the split up. The cycle-63 end of a candidate sweep drains only the
+  // candidate lanes. The age counts plan cycles from the end and times the
+  // chain shifts, the bias rows and the segment starts; ends are at least 64
+  // cycles apart.
   logic       event_load;
+  logic [8:0] second_task;
   logic       tag_clk;
-  logic [1:0] tag_function_q;
-  logic [1:0] tag_target_q;
-  logic [7:0] tag_address_q;
+  logic       tag_skip_q;
+  logic [5:0] tag_split_q;
+  logic [5:0] tag_busy_q;
   logic [4:0] tag_shift_q;
   logic       tag_hidden_q;
-  logic [6:0] tag_bias_q;
-  logic [1:0] next_function;
-  logic [1:0] next_target;
-  logic [7:0] next_address;
+  logic [1:0] tag_function_q [2];
+  logic [1:0] tag_target_q   [2];
+  logic [7:0] tag_address_q  [2];
+  logic [4:0] tag_position_q [2];
+  logic [6:0] tag_bias_row_q [2];
   logic [4:0] next_shift;
   logic       next_hidden;
-  logic [6:0] next_bias;
-  logic [3:0] part_sweep;
-  logic       drain_start_q;
+  logic [1:0] next_function  [2];
+  logic [1:0] next_target    [2];
+  logic [7:0] next_address   [2];
+  logic [9:0] next_bias      [2];
 
-  assign event_load = go && element_last;
-  assign part_sweep = sweep_q - 4'(CANDIDATE_SWEEP);
+  assign event_load  = go && element_last;
+  assign second_task = sweep_task_q + 9'(split);
 
   always_comb begin
-    next_function = FUNCTION_TANH8;
-    next_target   = TARGET_MEMORY;
-    next_address  = WORK_DENSE + {2'b00, sweep_q, 2'b00};
-    next_shift    = shift_dense_q;
-    next_hidden   = 1'b0;
-    next_bias     = 7'(BIAS_DENSE) + {1'b0, sweep_q, 2'b00};
+    next_shift       = shift_dense_q;
+    next_hidden      = 1'b0;
+    next_function[0] = FUNCTION_TANH8;
+    next_target[0]   = TARGET_MEMORY;
+    next_address[0]  = WORK_DENSE + 8'(sweep_task_q[8:3]);
+    next_bias[0]     = 10'(BIAS_DENSE) + 10'(sweep_task_q);
+    next_function[1] = FUNCTION_TANH8;
+    next_target[1]   = TARGET_MEMORY;
+    next_address[1]  = WORK_DENSE;
+    next_bias[1]     = 10'(BIAS_DENSE) + 10'(second_task);
     if (layer_q == LAYER_GRU) begin
-      next_shift = shift_gru_q;
-      if (!candidate) begin
-        next_function = FUNCTION_SIGMOID8;
-        next_address  = WORK_GATES + {2'b00, sweep_q, 2'b00};
-        next_bias     = 7'(BIAS_GATES) + {1'b0, sweep_q, 2'b00};
-      end else if (!sweep_end) begin
-        next_function = FUNCTION_LINEAR16;
-        next_address  = WORK_INPUT_PART + {1'b0, part_sweep, 3'b000};
-        next_bias     = 7'(BIAS_INPUT_PART) + {1'b0, part_sweep, 2'b00};
+      next_shift       = shift_gru_q;
+      next_function[0] = FUNCTION_SIGMOID8;
+      next_address[0]  = WORK_GATES + 8'(sweep_task_q[8:3]);
+      next_bias[0]     = 10'(BIAS_GATES) + 10'(sweep_task_q);
+      next_function[1] = FUNCTION_LINEAR16;
+      if (!sweep_end) begin
+        next_address[1] = WORK_INPUT_PART + 8'(second_task[5:2]);
+        next_bias[1]    = 10'(BIAS_GATES) + 10'(second_task);
       end else begin
-        next_function = FUNCTION_LINEAR16;
-        next_address  = WORK_HIDDEN_PART + {1'b0, part_sweep, 3'b000};
-        next_bias     = 7'(BIAS_HIDDEN_PART) + {1'b0, part_sweep, 2'b00};
-        next_hidden   = 1'b1;
+        next_address[1] = WORK_HIDDEN_PART + 8'(second_task[5:2]);
+        next_bias[1]    = 10'(BIAS_HIDDEN_PART) + 10'(second_task);
+        next_hidden     = 1'b1;
       end
     end else if (layer_q == LAYER_HEADS) begin
-      next_shift    = shift_head_q;
-      next_function = (sweep_q == 4'd0) ? FUNCTION_SIGMOID8 : FUNCTION_TANH8;
-      next_target   = (sweep_q == 4'd0) ? TARGET_GAIN : TARGET_TAP;
-      next_bias     = 7'(BIAS_HEADS) + {1'b0, sweep_q, 2'b00};
+      next_shift       = shift_head_q;
+      next_function[0] = FUNCTION_SIGMOID8;
+      next_target[0]   = TARGET_GAIN;
+      next_bias[0]     = 10'(BIAS_HEADS) + 10'(sweep_task_q);
+      next_target[1]   = TARGET_TAP;
+      next_bias[1]     = 10'(BIAS_HEADS) + 10'(second_task);
     end
   end
 
@@ -463,34 +600,100 @@ module sequencer
   );
 
   always_ff @(posedge tag_clk) begin
-    tag_function_q <= next_function;
-    tag_target_q   <= next_target;
-    tag_address_q  <= next_address;
-    tag_shift_q    <= next_shift;
-    tag_hidden_q   <= next_hidden;
-    tag_bias_q     <= next_bias;
+    tag_skip_q        <= !sweep_end;
+    tag_split_q       <= split;
+    tag_busy_q        <= busy;
+    tag_shift_q       <= next_shift;
+    tag_hidden_q      <= next_hidden;
+    tag_position_q[0] <= sweep_task_q[4:0];
+    tag_position_q[1] <= second_task[4:0];
+    for (int segment = 0; segment < 2; segment++) begin
+      tag_function_q[segment] <= next_function[segment];
+      tag_target_q[segment]   <= next_target[segment];
+      tag_address_q[segment]  <= next_address[segment];
+      tag_bias_row_q[segment] <= next_bias[segment][9:3];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      age_q         <= 6'(AGE_IDLE);
-      drain_start_q <= 1'b0;
+      age_q <= 6'(AGE_IDLE);
+    end else if (event_load) begin
+      age_q <= 6'd1;
+    end else if (age_q != 6'(AGE_IDLE)) begin
+      age_q <= age_q + 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bias rows
+  // ---------------------------------------------------------------------------
+
+  // A bias row is read for the first result of each segment and for every
+  // result whose bias starts a row. The slot is decided one cycle ahead, so
+  // the slot flag that holds the sweep comes from a register.
+  logic [6:0] walk_position;
+  logic       walk_first;
+  logic       walk_second;
+  logic [2:0] walk_index;
+  logic       walk_segment_start;
+  logic       walk_row_start;
+
+  assign walk_position      = 7'(age_q) + 7'd1 - 7'(BIAS_FIRST_AGE);
+  assign walk_first         = !tag_skip_q && walk_position < 7'(tag_split_q);
+  assign walk_second        = walk_position >= 7'(tag_split_q) && walk_position < 7'(tag_busy_q);
+  assign walk_index         = walk_first ? tag_position_q[0][2:0] + walk_position[2:0]
+                                         : tag_position_q[1][2:0] + walk_position[2:0] - tag_split_q[2:0];
+  assign walk_segment_start = (walk_first && walk_position == 7'd0)
+                           || (walk_second && walk_position == 7'(tag_split_q));
+  assign walk_row_start     = walk_segment_start || ((walk_first || walk_second) && walk_index == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bias_slot_q <= 1'b0;
     end else begin
-      if (event_load) begin
-        age_q <= 6'd1;
-      end else if (age_q != 6'(AGE_IDLE)) begin
-        age_q <= age_q + 6'd1;
+      bias_slot_q <= walk_row_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_row_start) begin
+      bias_row_q <= walk_segment_start ? tag_bias_row_q[walk_second] : bias_row_q + 7'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment starts
+  // ---------------------------------------------------------------------------
+
+  logic segment_first;
+  logic segment_second;
+  logic drain_start_q;
+  logic drain_second_q;
+
+  assign segment_first  = age_q == 6'(DRAIN_START_AGE) && !tag_skip_q && tag_split_q != 6'd0;
+  assign segment_second = age_q == 6'(DRAIN_START_AGE) + tag_split_q && tag_busy_q != tag_split_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_start_q  <= 1'b0;
+      drain_second_q <= 1'b0;
+    end else begin
+      drain_start_q  <= segment_first || segment_second;
+      if (segment_first || segment_second) begin
+        drain_second_q <= !segment_first;
       end
-      drain_start_q <= age_q == 6'(DRAIN_START_AGE);
     end
   end
 
   assign drain_start    = drain_start_q;
-  assign drain_function = tag_function_q;
-  assign drain_target   = tag_target_q;
-  assign drain_address  = tag_address_q;
+  assign drain_function = tag_function_q[drain_second_q];
+  assign drain_target   = tag_target_q[drain_second_q];
+  assign drain_address  = tag_address_q[drain_second_q];
   assign drain_shift    = tag_shift_q;
-  assign drain_hidden   = tag_hidden_q;
+  assign drain_hidden   = drain_second_q && tag_hidden_q;
+  assign drain_count    = drain_second_q ? tag_busy_q - tag_split_q : tag_split_q;
+  assign drain_position = tag_position_q[drain_second_q];
 
   // ---------------------------------------------------------------------------
   // Plan register
@@ -498,14 +701,18 @@ module sequencer
 
   logic [1:0]  input_stream;
   logic [7:0]  input_base;
+  logic        plan_slot_q;
   logic        plan_weight_q;
   logic        plan_bias_q;
+  logic        plan_advance_q;
+  logic [4:0]  plan_offset_q;
   logic [10:0] plan_row_q;
   logic        plan_read_q;
   logic [7:0]  plan_word_q;
   logic [2:0]  plan_byte_q;
   logic        plan_first_q;
   logic        plan_last_q;
+  logic        plan_split_q;
   logic        plan_shift_q;
 
   // At a frame start the stream register loads in the same cycle, so the
@@ -522,26 +729,32 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      plan_slot_q   <= 1'b0;
       plan_weight_q <= 1'b0;
       plan_bias_q   <= 1'b0;
       plan_read_q   <= 1'b0;
       plan_first_q  <= 1'b0;
       plan_last_q   <= 1'b0;
+      plan_split_q  <= 1'b0;
       plan_shift_q  <= 1'b0;
     end else begin
-      plan_weight_q <= go;
-      plan_bias_q   <= bias_slot;
+      plan_slot_q   <= go;
+      plan_weight_q <= row_read;
+      plan_bias_q   <= bias_slot_q;
       plan_read_q   <= go && cycle_q[2:0] == 3'd0;
       plan_first_q  <= go && element_first;
       plan_last_q   <= go && element_last;
+      plan_split_q  <= go && restart_split && (cycle_q == 7'(HIDDEN - 1) || cycle_q == 7'(HIDDEN));
       plan_shift_q  <= age_q >= 6'(SHIFT_FIRST_AGE) && age_q <= 6'(SHIFT_LAST_AGE);
     end
   end
 
   always_ff @(posedge clk) begin
-    plan_row_q  <= bias_slot ? 11'(BIAS_ROW0) + 11'(tag_bias_q) + 11'(bias_index) : row_q;
-    plan_word_q <= input_base + 8'(cycle_q[6:3]);
-    plan_byte_q <= cycle_q[2:0];
+    plan_advance_q <= row_advance;
+    plan_offset_q  <= row_offset;
+    plan_row_q     <= bias_slot_q ? 11'(BIAS_ROW0) + 11'(bias_row_q) : row_next;
+    plan_word_q    <= input_base + 8'(cycle_q[6:3]);
+    plan_byte_q    <= cycle_q[2:0];
   end
 
   // ===========================================================================
@@ -688,11 +901,13 @@ module sequencer
   logic       pipe_valid_q [3];
   logic       pipe_first_q [3];
   logic       pipe_last_q  [3];
+  logic       pipe_split_q [3];
   logic       pipe_shift_q [3];
   logic [7:0] broadcast_element_q;
   logic       broadcast_valid_q;
   logic       broadcast_first_q;
   logic       broadcast_last_q;
+  logic       broadcast_split_q;
   logic       broadcast_shift_q;
 
   always_ff @(posedge clk) begin
@@ -702,28 +917,33 @@ module sequencer
         pipe_valid_q[stage] <= 1'b0;
         pipe_first_q[stage] <= 1'b0;
         pipe_last_q[stage]  <= 1'b0;
+        pipe_split_q[stage] <= 1'b0;
         pipe_shift_q[stage] <= 1'b0;
       end
       broadcast_valid_q <= 1'b0;
       broadcast_first_q <= 1'b0;
       broadcast_last_q  <= 1'b0;
+      broadcast_split_q <= 1'b0;
       broadcast_shift_q <= 1'b0;
     end else begin
       pipe_byte_q[0]  <= plan_byte_q;
-      pipe_valid_q[0] <= plan_weight_q;
+      pipe_valid_q[0] <= plan_slot_q;
       pipe_first_q[0] <= plan_first_q;
       pipe_last_q[0]  <= plan_last_q;
+      pipe_split_q[0] <= plan_split_q;
       pipe_shift_q[0] <= plan_shift_q;
       for (int stage = 1; stage < 3; stage++) begin
         pipe_byte_q[stage]  <= pipe_byte_q[stage - 1];
         pipe_valid_q[stage] <= pipe_valid_q[stage - 1];
         pipe_first_q[stage] <= pipe_first_q[stage - 1];
         pipe_last_q[stage]  <= pipe_last_q[stage - 1];
+        pipe_split_q[stage] <= pipe_split_q[stage - 1];
         pipe_shift_q[stage] <= pipe_shift_q[stage - 1];
       end
       broadcast_valid_q <= pipe_valid_q[2];
       broadcast_first_q <= pipe_first_q[2];
       broadcast_last_q  <= pipe_last_q[2];
+      broadcast_split_q <= pipe_split_q[2];
       broadcast_shift_q <= pipe_shift_q[2];
     end
   end
@@ -732,11 +952,50 @@ module sequencer
     broadcast_element_q <= word_q[8 * pipe_byte_q[2] +: 8];
   end
 
-  assign broadcast_element = broadcast_element_q;
-  assign broadcast_valid   = broadcast_valid_q;
-  assign broadcast_first   = broadcast_first_q;
-  assign broadcast_last    = broadcast_last_q;
-  assign broadcast_shift   = broadcast_shift_q;
+  // The element is picked while its word is held, so the window stage is
+  // matched after the pick.
+  if (WINDOW_STAGES != 0) begin : g_window_delay
+    logic [7:0] element_q;
+    logic       valid_q;
+    logic       first_q;
+    logic       last_q;
+    logic       split_q;
+    logic       shift_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+        first_q <= 1'b0;
+        last_q  <= 1'b0;
+        split_q <= 1'b0;
+        shift_q <= 1'b0;
+      end else begin
+        valid_q <= broadcast_valid_q;
+        first_q <= broadcast_first_q;
+        last_q  <= broadcast_last_q;
+        split_q <= broadcast_split_q;
+        shift_q <= broadcast_shift_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      element_q <= broadcast_element_q;
+    end
+
+    assign broadcast_element = element_q;
+    assign broadcast_valid   = valid_q;
+    assign broadcast_first   = first_q;
+    assign broadcast_last    = last_q;
+    assign broadcast_split   = split_q;
+    assign broadcast_shift   = shift_q;
+  end else begin : g_direct
+    assign broadcast_element = broadcast_element_q;
+    assign broadcast_valid   = broadcast_valid_q;
+    assign broadcast_first   = broadcast_first_q;
+    assign broadcast_last    = broadcast_last_q;
+    assign broadcast_split   = broadcast_split_q;
+    assign broadcast_shift   = broadcast_shift_q;
+  end
 
   // ===========================================================================
   // Weight banks
@@ -746,8 +1005,11 @@ module sequencer
   // Issue register
   // ---------------------------------------------------------------------------
 
+  logic        issue_slot_q;
   logic        issue_weight_q;
   logic        issue_bias_q;
+  logic        issue_advance_q;
+  logic [4:0]  issue_offset_q;
   logic [10:0] issue_row_q;
   logic        issue_used;
   logic [2:0]  issue_bank;
@@ -756,16 +1018,20 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_slot_q   <= 1'b0;
       issue_weight_q <= 1'b0;
       issue_bias_q   <= 1'b0;
     end else begin
+      issue_slot_q   <= plan_slot_q;
       issue_weight_q <= plan_weight_q;
       issue_bias_q   <= plan_bias_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_row_q <= plan_row_q;
+    issue_advance_q <= plan_advance_q;
+    issue_offset_q  <= plan_offset_q;
+    issue_row_q     <= plan_row_q;
   end
 
   function automatic logic [1:0] bank_channel(input logic [2:0] bank);
@@ -810,6 +1076,9 @@ module sequencer
   logic                         bus_row_valid_q;
   logic                         bus_row_bias_q;
   logic [1:0]                   bus_row_channel_q;
+  logic                         bus_row_advance_q;
+  logic                         bus_slot_valid_q;
+  logic [4:0]                   bus_slot_offset_q;
   logic                         bus_host_read_q;
   logic [1:0]                   bus_host_channel_q;
 
@@ -851,15 +1120,23 @@ module sequencer
       bus_row_valid_q    <= 1'b0;
       bus_row_bias_q     <= 1'b0;
       bus_row_channel_q  <= '0;
+      bus_row_advance_q  <= 1'b0;
+      bus_slot_valid_q   <= 1'b0;
       bus_host_read_q    <= 1'b0;
       bus_host_channel_q <= '0;
     end else begin
       bus_row_valid_q    <= issue_weight_q;
       bus_row_bias_q     <= issue_bias_q;
       bus_row_channel_q  <= bank_channel(issue_bank);
+      bus_row_advance_q  <= issue_advance_q;
+      bus_slot_valid_q   <= issue_slot_q;
       bus_host_read_q    <= host_weight_take && !host_write;
       bus_host_channel_q <= bank_channel(host_bank);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_slot_offset_q <= issue_offset_q;
   end
 
   assign bank_enable      = bank_enable_q;
@@ -869,6 +1146,9 @@ module sequencer
   assign bus_row_valid    = bus_row_valid_q;
   assign bus_row_bias     = bus_row_bias_q;
   assign bus_row_channel  = bus_row_channel_q;
+  assign bus_row_advance  = bus_row_advance_q;
+  assign bus_slot_valid   = bus_slot_valid_q;
+  assign bus_slot_offset  = bus_slot_offset_q;
   assign bus_host_read    = bus_host_read_q;
   assign bus_host_channel = bus_host_channel_q;
 

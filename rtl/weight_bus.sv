@@ -14,10 +14,14 @@ module weight_bus
   input  logic                                  row_valid,
   input  logic                                  row_bias,
   input  logic [1:0]                            row_channel,
+  input  logic                                  row_advance,
+  input  logic                                  slot_valid,
+  input  logic [4:0]                            slot_offset,
   input  logic                                  host_read,
   input  logic [1:0]                            host_channel,
   output logic [ROW_BITS-1:0]                   weight_row,
   output logic                                  weight_bias,
+  output logic [8*LANES-1:0]                    lane_weights,
   output logic                                  host_read_valid,
   output logic [ROW_BITS-1:0]                   host_read_data
 );
@@ -169,6 +173,100 @@ module weight_bus
 
   assign weight_row  = weight_q;
   assign weight_bias = weight_bias_q;
+
+  // ---------------------------------------------------------------------------
+  // Two-row window and lane select
+  // ---------------------------------------------------------------------------
+
+  if (LANES < 32) begin : g_window
+
+    // The window moves by LANES or by the lane count of a layer's last sweep,
+    // so the offset is always a multiple of the largest power of two that
+    // divides them all. The shifter leaves out the offset bits below it.
+    localparam int DENSE_LAST_BUSY = HIDDEN - (DENSE_SWEEPS - 1) * LANES;
+    localparam int GRU_LAST_BUSY   = 3 * HIDDEN - (GRU_SWEEPS - 1) * LANES;
+    localparam int HEAD_LAST_BUSY  = HEAD_OUTPUTS - (HEAD_SWEEPS - 1) * LANES;
+    localparam int STEP_MASK       = LANES | DENSE_LAST_BUSY | GRU_LAST_BUSY | HEAD_LAST_BUSY;
+    localparam int STEP_BITS       = STEP_MASK % 8 == 0 ? 3 : STEP_MASK % 4 == 0 ? 2 : STEP_MASK % 2 == 0 ? 1 : 0;
+
+    logic                  row_advance_q;
+    logic                  row_load_advance_q;
+    logic                  slot_valid_q;
+    logic                  slot_merge_q;
+    logic                  slot_select_q;
+    logic [4:0]            slot_offset_q;
+    logic [4:0]            merge_offset_q;
+    logic [4:0]            select_offset_q;
+    logic                  previous_clk;
+    logic [ROW_BITS-1:0]   previous_q;
+    logic [4:0]            step_offset;
+    logic [2*ROW_BITS-1:0] window;
+    logic [2*ROW_BITS-1:0] shifted;
+    logic                  select_clk;
+    logic [8*LANES-1:0]    select_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_advance_q      <= 1'b0;
+        row_load_advance_q <= 1'b0;
+        slot_valid_q       <= 1'b0;
+        slot_merge_q       <= 1'b0;
+        slot_select_q      <= 1'b0;
+      end else begin
+        row_advance_q      <= row_advance;
+        row_load_advance_q <= (row_valid_q || row_bias_q) && row_advance_q;
+        slot_valid_q       <= slot_valid;
+        slot_merge_q       <= slot_valid_q;
+        slot_select_q      <= slot_merge_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_offset_q   <= slot_offset;
+      merge_offset_q  <= slot_offset_q;
+      select_offset_q <= merge_offset_q;
+    end
+
+    // An advance moves the high row down as the next row enters the weight
+    // register. A bias row advances too when the slot after it starts in the
+    // high row, so that row is kept while the bias row passes.
+    clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      (row_load_advance_q),
+      .test_enable (scan_en),
+      .gated_clk   (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+      previous_q <= weight_q;
+    end
+
+    assign step_offset = select_offset_q >> STEP_BITS << STEP_BITS;
+    assign window      = {weight_q, previous_q};
+    assign shifted     = window >> {step_offset, 3'b000};
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (slot_select_q),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      select_q <= shifted[8*LANES-1:0];
+    end
+
+    assign lane_weights = select_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(slot_select_q && step_offset != select_offset_q))
+          else $error("window offset off its step");
+      end
+    end
+  end else begin : g_row
+    assign lane_weights = weight_q;
+  end
 
   // ---------------------------------------------------------------------------
   // Host read return
