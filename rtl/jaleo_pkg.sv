@@ -9,7 +9,7 @@ package jaleo_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int LANES        = 32;
+  localparam int LANES        = 24;
   localparam int SCAN_CHAINS  = 24;
 
   localparam int STREAMS      = 4;

@@ -774,6 +774,7 @@ module sequencer
   logic        feature_take;
   logic        host_state_take;
   logic        host_weight_take;
+  logic        host_pick_q;
   logic        state_take_write;
   logic        state_enable_q;
   logic        state_write_q;
@@ -786,7 +787,7 @@ module sequencer
   assign act_accept       = act_req && !plan_read_q;
   assign feature_waiting  = feature_write_req && !feature_grant_q;
   assign feature_take     = feature_waiting && !plan_read_q && !act_req;
-  assign host_state_take  = host_req && host_state && !host_grant_q && !plan_read_q && !act_req
+  assign host_state_take  = host_req && host_state && !host_grant_q && !host_pick_q && !plan_read_q && !act_req
                          && !feature_waiting;
   assign state_take_write = (act_accept && act_write) || feature_take || (host_state_take && host_write);
 
@@ -816,7 +817,7 @@ module sequencer
       state_write_q   <= state_take_write;
       state_address_q <= next_state_address;
       feature_grant_q <= feature_take;
-      host_grant_q    <= host_state_take || host_weight_take;
+      host_grant_q    <= host_state_take || host_pick_q;
     end
   end
 
@@ -1011,9 +1012,9 @@ module sequencer
   logic        issue_advance_q;
   logic [4:0]  issue_offset_q;
   logic [10:0] issue_row_q;
-  logic        issue_used;
-  logic [2:0]  issue_bank;
+  logic [2:0]  plan_bank;
   logic [2:0]  host_bank;
+  logic        plan_used;
   logic        host_conflict;
 
   always_ff @(posedge clk) begin
@@ -1047,24 +1048,49 @@ module sequencer
   // Host access to a bank
   // ---------------------------------------------------------------------------
 
+  // The bank one-hot and the host pick are registered alongside the issue
+  // register, so that the bank address registers in the south row see no
+  // decode after the issue or after the host row crossing.
+  assign plan_used = plan_weight_q || plan_bias_q;
+  assign plan_bank = plan_row_q[10:8];
+  assign host_bank = host_row[10:8];
+
   // A host read also needs the bank's channel register, so it waits for a
   // cycle in which the whole channel is free; a write needs only the bank.
-  assign issue_used = issue_weight_q || issue_bias_q;
-  assign issue_bank = issue_row_q[10:8];
-  assign host_bank  = host_row[10:8];
-
   always_comb begin
     host_conflict = 1'b0;
-    if (issue_used) begin
+    if (plan_used) begin
       if (host_write) begin
-        host_conflict = issue_bank == host_bank;
+        host_conflict = plan_bank == host_bank;
       end else begin
-        host_conflict = bank_channel(issue_bank) == bank_channel(host_bank);
+        host_conflict = bank_channel(plan_bank) == bank_channel(host_bank);
       end
     end
   end
 
-  assign host_weight_take = host_req && !host_state && !host_grant_q && !host_conflict;
+  assign host_weight_take = host_req && !host_state && !host_grant_q && !host_pick_q && !host_conflict;
+
+  logic [WEIGHT_BANKS-1:0] issue_hit_q;
+  logic [WEIGHT_BANKS-1:0] host_hit_q;
+  logic [1:0]              issue_channel_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_hit_q <= '0;
+      host_hit_q  <= '0;
+      host_pick_q <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < WEIGHT_BANKS; bank++) begin
+        issue_hit_q[bank] <= plan_used && plan_bank == 3'(bank);
+        host_hit_q[bank]  <= host_weight_take && host_bank == 3'(bank);
+      end
+      host_pick_q <= host_weight_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_channel_q <= bank_channel(plan_bank);
+  end
 
   // ---------------------------------------------------------------------------
   // Bank controls
@@ -1088,8 +1114,8 @@ module sequencer
     logic       address_clk;
     logic [7:0] address_q;
 
-    assign bank_host  = host_weight_take && host_bank == 3'(bank);
-    assign bank_issue = issue_used && issue_bank == 3'(bank);
+    assign bank_host  = host_hit_q[bank];
+    assign bank_issue = issue_hit_q[bank];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1127,10 +1153,10 @@ module sequencer
     end else begin
       bus_row_valid_q    <= issue_weight_q;
       bus_row_bias_q     <= issue_bias_q;
-      bus_row_channel_q  <= bank_channel(issue_bank);
+      bus_row_channel_q  <= issue_channel_q;
       bus_row_advance_q  <= issue_advance_q;
       bus_slot_valid_q   <= issue_slot_q;
-      bus_host_read_q    <= host_weight_take && !host_write;
+      bus_host_read_q    <= host_pick_q && !host_write;
       bus_host_channel_q <= bank_channel(host_bank);
     end
   end
