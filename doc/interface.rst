@@ -41,7 +41,7 @@ Port                  Dir    Width     Clock       Description
 ``irq``               out    1         hclk        Interrupt, level, active high
 ``scan_en``           in     1         both        Scan shift enable
 ``test_mode``         in     1         both        Test mode
-``scan_in``           in     24        both        Scan chain inputs
+``scan_in``           in     28        both        Scan chain inputs
 ``scan_out``          out    24        both        Scan chain outputs, low while scan_en is low
 ====================  =====  ========  ==========  ========================================================
 

@@ -186,13 +186,32 @@ LANES    Dense   GRU    Heads  MAC total  Other (est.)  Frame    53,000 / LANES 
 
 The other cycles are the 84 bias rows, the drains between layers, the state update and the pipeline fill.
 
-4.3 Weight image
+4.3 Lane count
+--------------
+
+LANES is a parameter of ``jaleo_pkg``, accepted from 24 to 32, and the RTL works at every value in that range. Trial
+synthesis at 32 lanes gave 69,910 cells (run R01), well above the planned 50,000. A lane costs about 830 cells, so
+24 lanes come nearest the plan, and the block is built with 24 lanes. The planned size is corrected to the count
+measured at 24 lanes (section 11). The measured cycles of the testbench's workload run are given in the following
+table (run R04).
+
+=======  ============  =============  ================  ===============
+LANES    Frame cycles  Bound          Latency cycles    Bound
+=======  ============  =============  ================  ===============
+24       2,407         2,658          2,565             2,900
+28       2,162         2,343          2,320
+32       1,817         2,106          1,988             2,400
+=======  ============  =============  ================  ===============
+
+4.4 Weight image
 ----------------
 
 The weight image is a stream of INT8 weights in sweep order, packed 32 to a 256-bit row with no padding, weight k in
 byte ``k mod 32`` of row ``k / 32``. The dense layer comes first, then the GRU, then the heads. For each sweep in turn, for each cycle c, it holds the weight of every busy lane
 in lane order. The 53,248 weights fill rows 0 to 1,663 at any lane count. At 32 lanes one row is exactly one cycle's
-weights. Below 32 lanes a two-row window advances by the number of busy lanes each cycle.
+weights. Below 32 lanes the weight register is the newer row of a two-row window, and a registered byte select
+stage, generated only below 32 lanes, gives each lane its weight. The window advances by the number of busy lanes
+each cycle, in steps of 8 bytes at 24 lanes. The broadcast gets one matching delay stage.
 
 The biases follow as 84 rows from row 1,664, bias k in bits ``32(k mod 8) + 31`` to ``32(k mod 8)`` of row
 ``1664 + k / 8``. Their order is independent of the lane count.
@@ -259,13 +278,17 @@ TLAST marks beat 127. Frames are sent in the order in which they entered the que
 ==========================
 
 The sequencer takes frames from its queue in order. A frame starts when ``run`` is 1, a frame is queued and the
-state update of the previous frame is done. For each frame the sequencer runs the dense layer, the GRU and the
-heads. The bias rows of a sweep are read through the weight bus in bubble cycles, one row for every eight results.
-The first head sweep of a frame waits until the output has sent the last beat of the previous frame and six of the
-eight words of h8' are written (the last two are written before the sweep reads them). Every head sweep waits until
-the deep filter's tap buffer has room for the taps of that sweep. The sequencer keeps a credit count of free tap
-entries, 64 after reset, takes the taps of a sweep at its start and gets 10 back for every bin that the deep filter
-finishes.
+state update of the previous frame is done. Below 32 lanes one fill cycle then reads row 0 into the window. For each frame the sequencer runs the dense layer, the GRU and the
+heads. The bias rows of a sweep are read through the weight bus in bubble cycles, one row for every eight results. A sweep
+that holds two kinds of task (gates and candidates, gains and taps) drains in two segments, and each segment reads a
+bias row wherever its bias index starts a new row (84 rows a frame at 24 and 32 lanes, 95 at 28).
+The first head sweep of a frame waits until the output has sent the last beat of the previous frame, every
+recurrent part of the GRU is in, and six of the eight words of h8' are written (the last two are written before the
+sweep reads them). Every head sweep waits until the deep filter's tap buffer has room for the taps of that sweep.
+The tap buffer holds ``2 * LANES + 16`` taps. Credits come back for whole bins, and a sweep's taps usually end inside
+a bin, so a buffer of exactly two sweeps would hold the array for about 170 cycles a frame at 24 lanes. The sequencer
+keeps a credit count of free tap entries, ``2 * LANES + 16`` after reset, takes the taps of a sweep at its start and
+gets 10 back for every bin that the deep filter finishes.
 
 The shift of each layer is sampled at the start of its first sweep. The frame counter of the stream is sampled at
 frame start for the GRU state and at the first head sweep for the deep filter. The tap buffer holds the taps of

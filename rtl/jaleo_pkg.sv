@@ -10,7 +10,7 @@ package jaleo_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int LANES        = 24;
-  localparam int SCAN_CHAINS  = 24;
+  localparam int SCAN_CHAINS  = 28;
 
   localparam int STREAMS      = 4;
   localparam int BINS         = 256;
