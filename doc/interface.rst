@@ -42,7 +42,7 @@ Port                  Dir    Width     Clock       Description
 ``scan_en``           in     1         both        Scan shift enable
 ``test_mode``         in     1         both        Test mode
 ``scan_in``           in     28        both        Scan chain inputs
-``scan_out``          out    24        both        Scan chain outputs, low while scan_en is low
+``scan_out``          out    28        both        Scan chain outputs, low while scan_en is low
 ====================  =====  ========  ==========  ========================================================
 
 2. Streams
