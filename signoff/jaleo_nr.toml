@@ -3,21 +3,25 @@
 # Sign-off configuration of the Jaleo-NR block
 # =============================================================================
 
-include = "signoff/jaleo_nr.limits.toml"
-design  = "design.json"
+include  = "signoff/jaleo_nr.limits.toml"
+design   = "design.json"
+
+# About 85,000 cells after repair, so every tool gets three times its time.
+patience = 3
 
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
 
-# A trial layout elsewhere is judged with -D flow=FOLDER.
+# A trial layout elsewhere is judged with -D flow=FOLDER -D variant=NAME.
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "base"
 
 [files]
-synth = "$flow/results/asap7/jaleo_nr/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/jaleo_nr/base/6_final.odb"
-gds   = "$flow/results/asap7/jaleo_nr/base/6_final.gds"
+synth = "$flow/results/asap7/jaleo_nr/$variant/1_2_yosys.v"
+odb   = "$flow/results/asap7/jaleo_nr/$variant/6_final.odb"
+gds   = "$flow/results/asap7/jaleo_nr/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Supply feed points
