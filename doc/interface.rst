@@ -71,6 +71,8 @@ No TLAST on beat 127                         The frame is dropped. The following
 TUSER changes within a frame                 The frame of the first beat's stream is dropped. The following
                                              beats are discarded up to and including the next beat with TLAST.
                                              frame_error is set for the first beat's stream.
+``run`` cleared within a frame or a discard  The rest of the frame is taken. Beats being discarded are still
+                                             taken up to and including the next beat with TLAST.
 Core reset                                   ``s_axis_tready`` is low during the reset. A frame in flight is
                                              dropped, and the next beat after the reset is taken as a first beat.
 ===========================================  =================================================================

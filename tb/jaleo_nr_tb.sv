@@ -1787,8 +1787,10 @@ module jaleo_nr_tb;
     // =========================================================================
 
     static task automatic test_restart();
-      int clear_cycle;
-      int start;
+      int          clear_cycle;
+      int          start;
+      logic [3:0]  pending;
+      logic [31:0] control;
 
       configure(32'h0f);
 
@@ -1830,6 +1832,46 @@ module jaleo_nr_tb;
       send_next(2);
       wait_drained(12 * FRAME_LIMIT, "traffic after the restart");
 
+      // restarts of three busy streams
+      send_next(1);
+      send_next(3);
+      send_next(0);
+      start = core_cycle;
+      forever begin
+        core_sample_point();
+        if (expect_queue.size() == 3 && expect_queue[0].stream == 1 && output_beat >= 16) begin
+          break;
+        end
+        if (core_cycle - start > 3 * FRAME_LIMIT) begin
+          fatal("bench: restarts of busy streams not placed as planned");
+        end
+      end
+      reg_write(ADDR_CTRL, CTRL_RUN | 32'hb0);
+      pending = 4'b1011;
+      start   = hclk_cycle;
+      while (pending != 4'b0000) begin
+        reg_read(ADDR_CTRL, control);
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          if (pending[stream] && !control[4 + stream]) begin
+            pending[stream] = 1'b0;
+            if (outstanding_of(stream) != 0) begin
+              fail($sformatf("restart of stream %0d completed while its frame was still in the slot", stream));
+            end
+          end
+        end
+        if (hclk_cycle - start > 6 * FRAME_LIMIT) begin
+          fatal($sformatf("CTRL still reads %h after %0d hclk cycles of busy restarts", control, 6 * FRAME_LIMIT));
+        end
+      end
+
+      next_frame[0] = 0;
+      next_frame[1] = 0;
+      next_frame[3] = 0;
+      send_next(1);
+      send_next(3);
+      send_next(0);
+      wait_drained(8 * FRAME_LIMIT, "traffic after the busy restarts");
+
       // restarts of idle streams complete at once
       reg_write(ADDR_CTRL, CTRL_RUN | 32'ha0);
       reg_poll(ADDR_CTRL, CTRL_RUN, 32'hf1, 16, "CTRL restarts of idle streams");
@@ -1854,7 +1896,21 @@ module jaleo_nr_tb;
       wait_irq(1'b0, 4, $sformatf("after clearing the error of %s", what));
     endtask
 
+    // Clears run while an item is on the input, which must still end.
+    static task automatic clear_run_inside(input int item, input string what);
+      reg_write(ADDR_CTRL, 32'h0);
+      wait_core(RUN_LAG);
+      if (!input_busy || items_sent != item - 1) begin
+        fatal($sformatf("bench: %s ended before run fell", what));
+      end
+      wait_items_sent(item, 4 * BEATS, $sformatf("%s with run at 0", what));
+    endtask
+
     static task automatic test_framing();
+      int frame_item;
+      int discard_item;
+      int first_beats_before;
+
       configure(32'hf0);
 
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -1882,6 +1938,28 @@ module jaleo_nr_tb;
       check_frame_error(11, 32'h10, "TLAST at beat 0 of stream 0");
 
       wait_drained(10 * FRAME_LIMIT, "traffic after the framing errors");
+
+      // run cleared inside a frame
+      frame_item = items_sent + 1;
+      send_next(1);
+      wait_input_beat(1, 16);
+      clear_run_inside(frame_item, "frame of stream 1");
+      reg_write(ADDR_CTRL, CTRL_RUN);
+
+      // run cleared inside a discard
+      discard_item = items_sent + 1;
+      send(2, 6, FRAME_MISSING_LAST, 0, 64);
+      send_next(2);
+      wait_input_beat(2, BEATS + 8);
+      clear_run_inside(discard_item, "discard of stream 2");
+      first_beats_before = first_beats;
+      check_frame_error(discard_item, 32'h40, "no TLAST at beat 127 of stream 2 with run cleared");
+      if (first_beats != first_beats_before) begin
+        fail("first beat taken after a discard while run was 0");
+      end
+      reg_write(ADDR_CTRL, CTRL_RUN);
+
+      wait_drained(4 * FRAME_LIMIT, "traffic after run was set again");
       expect_irq_low(8, "with only frame_error enabled and none set");
       reg_check(ADDR_IRQ_STATUS, 32'h0f, "IRQ_STATUS after the good frames");
       check_status_idle("at the end of the run");
