@@ -390,3 +390,143 @@ Words           Contents
 At frame start the activation unit copies h8 of the old state into the working area (zero while the frame counter
 is 0). It then updates the state in groups as the recurrent parts arrive. h' is written in place into the stream's
 state words, and h8' into the working area. The GRU sweeps read 0x70 to 0x7F and the head sweeps 0x80 to 0x87.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The core is a rectangle 1.3 times as wide as high, sized for 54% utilization. Utilization counts cells, taps and
+macros over the whole core, on the scan netlist before timing repair. The floorplan script measures the netlist and
+derives the outline, then snaps the row count so that the pins of the north-row SRAMs sit on the M4 track grid and
+widens the core to restore the area. The figures of run R03 are given in the following table. The outline is fixed
+at RTL freeze.
+
+=============================  =====================
+Quantity                       Value (run R03)
+=============================  =====================
+Cells of the scan netlist      9,423 um2
+Macros                         23,214 um2
+Taps                           225 um2 (estimate)
+Core                           280.314 x 217.080 um
+Rows                           804
+Aspect                         1.291
+Die                            core + 1.08 um a side
+=============================  =====================
+
+11.2 Macros
+-----------
+
+The fakeram pins lie on one vertical edge on M4, read data lowest. Two banks face each other across a channel that
+carries their merged read data north and the shared write data and controls. A channel holds 512 wires on M3, M5 and
+M7 at 64.2 tracks a micron, of which half are taken as usable beside its cells, so it needs 16 um, plus a row halo of
+2 um on each side. The channels are therefore 20 um wide. The macros are placed by query from the data flow as the
+following table gives (run R03, lower left and upper right corners in um).
+
+================  ===========  ====================================  ============================================
+Instance          Orient.      Box                                   Role
+================  ===========  ====================================  ============================================
+g_wbank[0]        R180         55.144 1.080 88.394 85.080            South row, faces channel A
+g_wbank[1]        MX           108.394 1.080 141.644 85.080          South row, faces channel A
+g_wbank[2]        R180         141.644 1.080 174.894 85.080          South row, faces channel B
+g_wbank[3]        MX           194.894 1.080 228.144 85.080          South row, faces channel B
+g_wbank[4]        R180         228.144 1.080 261.394 85.080          South row, faces channel C at the east edge
+g_wbank[5]        MY           194.894 134.160 228.144 218.160       North-east, faces channel D
+g_wbank[6]        R0           248.144 134.160 281.394 218.160       North-east, faces channel D
+u_frame_buf       R180         1.080 1.080 17.800 85.080             South-west corner, beside the stream ports
+u_history         MY           1.080 85.104 34.330 131.904           West, above the frame buffer
+u_state_mem       MY           75.501 99.504 92.221 141.504          Centre-west, one channel west of the keep-out
+================  ===========  ====================================  ============================================
+
+The MAC corridor lies between the south row and the north-east pair, east of the keep-out. The sequencer and the
+activation unit sit around the keep-out, and the stream stages in the west.
+
+11.3 Keep-out and pins
+----------------------
+
+The monitor keep-out is a 30 x 30 um square centred at 45% of the core width and 55% of its height (112.221 105.474
+142.221 135.474 in run R03). It holds a hard placement blockage and routing blockages on M1 to M4, and the rows are
+cut 2 um around it. Signals may cross it on M5 to M7.
+
+The pins are placed by edge and layer as the following table gives.
+
+=======================================  ======  =====  ===================================================
+Ports                                    Edge    Layer  Place
+=======================================  ======  =====  ===================================================
+``s_axis_*``                             West    M4     Above the history, lower half of the edge
+``m_axis_*``                             West    M4     Upper half of the edge
+``h*`` (AHB-Lite), ``irq``               North   M5     West of the keep-out
+``hclk``, ``hresetn``, ``test_mode``     South   M5     Between the frame buffer and bank 0
+``core_rst_n``, ``scan_en``              South   M5     Mouth of channel A
+``core_clk``                             South   M5     Mouth of channel B, nearest the MAC corridor
+``scan_in``, ``scan_out``                South   M5     Spread over the three southern gaps
+=======================================  ======  =====  ===================================================
+
+Signals route on M1 to M7 and power on M8 and M9.
+
+11.4 Power grid
+---------------
+
+The grid has the M1 and M2 followpins of the rows, M9 straps over the whole block and M8 straps over the SRAMs only.
+M8 over the rows would run parallel to the rails and cut their via stacks to M9. Via stacks join the rails and the
+SRAMs' M4 supply stripes to M9. The M9 straps are 1.6 um wide with 1.0 um between VDD and VSS, at a pitch of 10.8 um for
+each pair, so that every SRAM of 16.72 um has a strap of each net over it.
+
+The workload draws about 150 mA at 0.7 V, of which the stated SRAM power (6 mW for each 256 x 256 macro and 2 mW for
+each other) is 48 mW and the SRAMs' own Liberty power about 32 mW. The limit of 3% a rail allows 21 mV, or 0.14 ohm
+from the feed points to the worst cell. The grid is fed at the SoC's bumps over the block, which stand on a 50 um grid
+for each rail with VSS offset by half a pitch in both directions. A bump's 16 um pad lands on every M9 strap of its
+net under it, and each such strap is fed at the bump's centre.
+
+12. Timing plan
+===============
+
+Three structures set the clock, and each has its own pipeline.
+
+=====================  =========================================================================================
+Path                   Plan
+=====================  =========================================================================================
+Accumulate loop        Product register, 32-bit adder, load mux, accumulator, within one lane. No exception. The
+                       first-cycle flag is a per-lane register.
+Weight bus             SRAM output, AND-OR merge with a registered one-hot bank select in each channel, a channel
+                       register, 4:1 merge into the weight register, the window's byte select below 32 lanes,
+                       then a register in each lane
+Broadcast              Activation element and control reach the lanes through two levels of replicated registers
+                       (one copy for each 4 lanes), kept apart in synthesis
+Bank controls          The bank one-hot and the host pick are registered beside the issue register, so the
+                       address registers in the south row see no decode
+=====================  =========================================================================================
+
+Multiplies of 16 bits take two stages of 8 x 8 partial products. Every requantization rounds half away from zero and
+saturates, in the shared functions of ``jaleo_pkg``. Clock crossings are bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and have no hold check. The block is flat, so there is no hierarchy to time
+flat.
+
+13. Test
+========
+
+Every flop but the two stages of the core reset synchronizer is a scan flop. The chains are stitched by location after
+placement by the project's own script. They hold at most 400 flops, never mix the two clocks and never end on a
+synchronizer's first stage. With 10,160 ``core_clk`` flops and 421 ``hclk`` flops (run R03), 26 and 2 chains are
+needed, so SCAN_CHAINS is 28. Every register group of 8 or more flops with a common enable sits behind a
+``clock_gate`` wrapper around the kit's ICG cell, whose test enable is ``scan_en``, with the reset in its enable where
+the group has one. A scan output is the AND of its chain's last flop with ``scan_en``, so it is 0 in the functional
+mode.
+
+14. Size
+========
+
+The plan estimated 50,000 cells with 7,000 flops. Synthesis at 24 lanes gives 65,249 cells with 10,582 flops and
+9,423 um2 of cells (run R03), and the planned size is corrected to these figures. The multiplies of the stream side
+(28 partial products of 8 x 8 bits) take 24,000 cells, and a lane takes about 830 cells and 114 um2. The cells are
+12.3% SLVT after placement (limit 28%).
+
+15. Sign-off
+============
+
+One level, ``jaleo_nr``, is signed off by ``signoff run signoff/jaleo_nr.toml``, which includes the locked limits.
+The project's own scripts measure what the command does not: utilization as section 11.1 defines it, keep-out
+contents, pin edges and layers, macro orientation, scan chain lengths and a shift simulation through every chain, the
+Vt mix, the four-state reset simulation, clock skew and insertion delay, and the worst setup slack of each lane's
+accumulate loop from sign-off timing. Their state is given in the Jaleo-NR verification document, section 1.

@@ -1,0 +1,95 @@
+=============================
+Jaleo-NR verification
+=============================
+
+The block is verified against the C reference model by a self-checking top-level testbench, and signed off by the
+``signoff`` command. The project's own scripts cover what the command does not measure. This document lists what was
+run, what was not, and the weaknesses known so far.
+
+1. Checks
+=========
+
+The checks and their state are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - What it covers
+     - State
+   * - C model self-test (``make model-test``)
+     - Arithmetic spot values, the sweep schedule and packer at 24, 28 and 32 lanes (image fits the seven banks, MAC
+       cycles per layer, packed-image results equal the direct computation)
+     - Passes, in CI
+   * - Testbench on RTL (``signoff`` bench)
+     - Seven runs: workload with the FIGURE lines, core reset, fabric reset, back-pressure, stream restart, framing
+       errors, read-back
+     - Passes at 24 lanes, in CI. Passed at every LANES from 24 to 32 (run R04)
+   * - Coverage and mutants (``signoff``)
+     - 90% of lines and branches, 30 mutants over all modules and 20 in control logic
+     - Pass, in CI (29 of 30 and 19 of 20 caught)
+   * - Four-state reset simulation (``make xsim``)
+     - No control output unknown after each reset, register reset values in the first AHB cycle after ``hresetn``
+     - Passes, in CI
+   * - Flow through global placement (``make ci-flow``)
+     - No unconstrained endpoint, no constraint matching nothing, legal macros, supplies connected, floorplan and scan
+       targets
+     - Passes, in CI
+   * - Early sign-off checks (``make early``)
+     - Constraints, exceptions and taps on the placed database
+     - In CI
+   * - Scan shift simulation through every chain
+     - Each chain shifts a pattern from ``scan_in`` to ``scan_out``
+     - Not written yet
+   * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay
+     - Figures from sign-off timing of the routed design
+     - Not written yet. SLVT share after placement is 12.3% (run R03)
+   * - Whole ``signoff`` run
+     - Every check at both corners and both modes
+     - Not run yet
+
+2. Survivors
+============
+
+Two mutants survive the testbench. Both change nothing at the ports, so no test can catch them. The reasoning below
+was checked by probes in a scratch copy of the RTL over all seven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port sees it
+   * - ``feature_stage.sv``: bit 1 of ``words_written[0]`` stuck at 0 (``ready_tag``)
+     - It changes ``ready_tag`` only when the count is 14. A frame has exactly 12 feature words, the count is reset in
+       the cycle it reaches 12, and a dropped frame resets it, so the count never passes 12.
+   * - ``mac_array.sv``: ``g_level2[2].shift_q`` stuck at 1 (result chain shift of lanes 8 to 11)
+     - The shift window starts in the cycle after each capture, with no gap, and captures are at least 64 cycles
+       apart. The extra shifts move values that the next capture overwrites before lane 7 takes them.
+
+3. Known weaknesses
+===================
+
+The following weaknesses were found by reasoning, by unit benches or by probes. None is covered by a test that fails
+today.
+
+- The host interface waits a fixed four ``hclk`` cycles after a fabric reset or an aborted access before it checks
+  that the core side is idle. This holds only while ``core_clk`` runs at least as fast as ``hclk``.
+- A core reset is stretched by three core cycles so that the fabric side sees it. A much slower ``hclk`` could miss a
+  short core reset.
+- A core reset drops frame-done and frame-error events not yet carried to the fabric (those of the last 10 ns or so).
+- Events in flight at a fabric reset can set IRQ_STATUS just after it. IRQ_ENABLE is 0 then, so ``irq`` stays low.
+- One staging register serves weight rows and state words, so interleaved row and word writes commit mixed data.
+- The feature stage has no back-pressure on its input. It assumes that its state memory writes are granted within
+  about five cycles on average (the sequencer grants within two). Assertions fire on a queue overflow.
+- A host weight read waits until the whole channel of its bank is free, which can take about 500 cycles during the
+  dense layer and the first GRU sweeps. Writes wait only for the bank.
+- The first head sweep starts before the last two words of h8' are written. The smallest margin seen in a unit bench
+  was 18 cycles.
+- Idle lanes in the last sweep of a layer multiply leftover weights, whose results are ignored. The power is spent.
+- Two clamps can never act: the gain stage's ``sat16`` (the gain is at most 255/256) and the log feature's ``sat8``
+  (features lie from -64 to 79). The RTL leaves both out.
+- The testbench does not check scan mode, the exact latency of the crossings, an event in the cycle of a clearing
+  write, or output data while ``m_axis_tvalid`` is low.
+- Lane counts 25 to 27 and 29 to 31 were tested only with weight images that are not committed.
