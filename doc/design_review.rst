@@ -2,9 +2,10 @@
 Jaleo-NR design review
 ===========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and
-pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Every finding was shown with a failing case. The plan was then changed as the table gives.
+The plan went through a design review against the requirements before design work. The review worked concrete cases
+through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards) and gave each finding with its failing case. The plan was then changed
+as the table gives.
 
 1. Findings
 ===========

@@ -2,7 +2,7 @@
 Jaleo-NR verification
 =============================
 
-The block is verified against the C reference model by a self-checking top-level testbench, and signed off by the
+The block is checked against the C reference model by a self-checking top-level testbench, and signed off by the
 ``signoff`` command. The project's own scripts cover what the command does not measure. This document lists what was
 run, what was not, and the weaknesses known so far.
 
