@@ -162,6 +162,40 @@ xsim:
 	$(PROJECT_ROOT)/scripts/reset_xsim.sh
 
 # -----------------------------------------------------------------------------
+# Own sign-off scripts
+# -----------------------------------------------------------------------------
+
+# The final layout by default, or a trial one by its flow folder and variant:
+# make own-checks OWN_FLOW=build/backend/work OWN_VARIANT=grouped
+OWN_FLOW    ?= $(FLOW_WORK)
+OWN_VARIANT ?= base
+OWN_CHECKS  := scan-sim lane-slack vt-mix clock-skew
+
+OWN_TCL = OWN_FLOW=$(abspath $(OWN_FLOW)) OWN_VARIANT=$(OWN_VARIANT) SIGNOFF_RUN=$(SIGNOFF_OUT)/full \
+          FLOW_HOME=$(FLOW_HOME) timeout 1800 openroad -threads 4 -exit -no_splash $(PROJECT_ROOT)/scripts/$(1)
+
+.PHONY: scan-sim lane-slack vt-mix clock-skew own-checks
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) $(PROJECT_ROOT)/scripts/scan_shift_sim.sh $(abspath $(OWN_FLOW)) $(OWN_VARIANT)
+
+lane-slack:
+	$(call OWN_TCL,lane_slack.tcl)
+
+vt-mix:
+	$(call OWN_TCL,vt_mix.tcl)
+
+clock-skew:
+	$(call OWN_TCL,clock_skew.tcl)
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; }; \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
