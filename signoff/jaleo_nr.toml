@@ -113,6 +113,15 @@ name = "shift"
 sdc  = ["constraints/jaleo_nr_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "the slave takes 32-bit transfers only and ignores haddr[1:0], and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# -----------------------------------------------------------------------------
 # Clock crossings
 # -----------------------------------------------------------------------------
 
