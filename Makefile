@@ -134,7 +134,7 @@ handoff: finish
 
 # From a clean flow folder to GDS, then the sign-off command and the own
 # checks. Every step runs, and the last line counts the failures.
-SIGNOFF_STEPS := signoff-run check-floorplan xsim
+SIGNOFF_STEPS := signoff-run check-floorplan xsim own-checks
 
 .PHONY: signoff signoff-run
 signoff:
