@@ -15,8 +15,13 @@ set signoff_run  [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) :
 set sdc_file     $project_root/constraints/jaleo_nr_func.sdc
 set library_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# A corner session hands its failure to the session that started it.
 proc verdict {text status} {
-  puts "clock_skew: $text"
+  if {[info exists ::env(CLOCK_CORNER)]} {
+    puts "clock_skew_failure $text"
+  } else {
+    puts "clock_skew: $text"
+  }
   exit $status
 }
 
@@ -35,18 +40,20 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   set parasitics {}
 
   foreach corner {slow fast} {
-    set ::env(CLOCK_CORNER) $corner
-    set status [catch {exec openroad -threads [sta::thread_count] -exit -no_splash [info script] 2>@1} output]
+    set status [catch {exec env CLOCK_CORNER=$corner openroad -threads [sta::thread_count] -exit -no_splash \
+      [info script] 2>@1} output]
     set rows   [lsearch -all -inline -regexp [split $output \n] {^clock_skew_row }]
 
     if {$status != 0 || [llength $rows] != 2} {
       puts $output
-      verdict "FAIL, the $corner corner was not measured" 1
+      set reason "not measured"
+      regexp -line {^clock_skew_failure (?:FAIL, )?(.*)$} $output -> reason
+      verdict "FAIL at the $corner corner, $reason" 1
     }
 
     foreach row $rows {
-      lassign [lrange $row 1 end] clock corner registers minimum mean maximum skew macro_range spef
-      puts [format "%-8s %-6s %9d %8.1f %8.1f %8.1f %8.1f  %s" $clock $corner $registers $minimum $mean $maximum \
+      lassign [lrange $row 1 end] clock row_corner registers minimum mean maximum skew macro_range spef
+      puts [format "%-8s %-6s %9d %8.1f %8.1f %8.1f %8.1f  %s" $clock $row_corner $registers $minimum $mean $maximum \
         $skew $macro_range]
       dict lappend skews $clock [format %.1f $skew]
       dict lappend insertions $clock [format "%.1f-%.1f" $minimum $maximum]
@@ -97,25 +104,32 @@ foreach file [list $odb_file $spef_file $sdc_file] {
 # kit warning on output-pin timing groups, one a cell
 suppress_message STA 1212
 
-foreach flavour {L R SL} {
-  set tag ${flavour}VT_$library_corner
-  foreach library [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz OA_${tag}_nldm_211120.lib.gz \
-                        SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
-    read_liberty $library_dir/asap7sc7p5t_$library
+# A library, database, parasitics or SDC that cannot be read ends the check.
+set status [catch {
+  foreach flavour {L R SL} {
+    set tag ${flavour}VT_$library_corner
+    foreach library [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz OA_${tag}_nldm_211120.lib.gz \
+                          SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
+      read_liberty $library_dir/asap7sc7p5t_$library
+    }
   }
+
+  foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+    read_liberty $library_dir/$macro.lib
+  }
+
+  read_db $odb_file
+  read_spef $spef_file
+
+  set clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef $spef_file
+  set_propagated_clock [all_clocks]
+} message]
+
+if {$status != 0} {
+  verdict "FAIL, timing not set up: $message" 2
 }
-
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
-  read_liberty $library_dir/$macro.lib
-}
-
-read_db $odb_file
-read_spef $spef_file
-
-set clock_tree_built 1
-read_sdc $sdc_file
-read_spef $spef_file
-set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Corner session: latency at each register

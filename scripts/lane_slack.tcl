@@ -58,27 +58,34 @@ foreach file [list $odb_file $spef_file $sdc_file] {
 # kit warning on output-pin timing groups, one a cell
 suppress_message STA 1212
 
-foreach flavour {L R SL} {
-  set tag ${flavour}VT_SS
-  foreach library [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz OA_${tag}_nldm_211120.lib.gz \
-                        SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
-    read_liberty $library_dir/asap7sc7p5t_$library
+# A library, database, parasitics or SDC that cannot be read ends the check.
+set status [catch {
+  foreach flavour {L R SL} {
+    set tag ${flavour}VT_SS
+    foreach library [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz OA_${tag}_nldm_211120.lib.gz \
+                          SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
+      read_liberty $library_dir/asap7sc7p5t_$library
+    }
   }
+
+  foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+    read_liberty $library_dir/$macro.lib
+  }
+
+  read_db $odb_file
+  read_spef $spef_file
+
+  # The SDC places the port budgets at the built tree's mean arrival, and the
+  # loads it sets are taken by the parasitics only when they are read again.
+  set clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef $spef_file
+  set_propagated_clock [all_clocks]
+} message]
+
+if {$status != 0} {
+  verdict "FAIL, timing not set up: $message" 2
 }
-
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
-  read_liberty $library_dir/$macro.lib
-}
-
-read_db $odb_file
-read_spef $spef_file
-
-# The SDC places the port budgets at the built tree's mean arrival, and the
-# loads it sets are taken by the parasitics only when they are read again.
-set clock_tree_built 1
-read_sdc $sdc_file
-read_spef $spef_file
-set_propagated_clock [all_clocks]
 
 with_output_to_variable annotation {
   report_parasitic_annotation
