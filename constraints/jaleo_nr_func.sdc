@@ -107,3 +107,18 @@ set_output_delay {*}$fabric_outside -min 0    [get_ports irq]
 # The release is resynchronized, so removal is not checked.
 set_max_delay 889 -from [get_ports core_rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports core_rst_n]
+
+# -----------------------------------------------------------------------------
+# Scan inputs (both clocks)
+# -----------------------------------------------------------------------------
+
+# In this mode a scan input reaches only the SI pins of the first flop of its
+# chain, whose flop takes D. It still gets the stream budget on both clocks,
+# because the chains are stitched by location and a port may feed either
+# clock's chain, and the flow then repairs hold on the scan input links.
+set scan_inputs [get_ports scan_in*]
+
+set_input_delay {*}$core_outside -max 360 $scan_inputs
+set_input_delay {*}$core_outside -min 0   $scan_inputs
+set_input_delay {*}$fabric_outside -max 360 -add_delay $scan_inputs
+set_input_delay {*}$fabric_outside -min 0   -add_delay $scan_inputs

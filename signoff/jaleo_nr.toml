@@ -112,6 +112,14 @@ sdc  = ["constraints/jaleo_nr_func.sdc"]
 name = "shift"
 sdc  = ["constraints/jaleo_nr_shift.sdc"]
 
+# The specification budgets the scan inputs in the shift mode only. In the
+# functional mode they reach only SI pins of flops that take D, and take the
+# stream budget so that every input keeps a bound.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.36]
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
