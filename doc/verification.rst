@@ -39,15 +39,17 @@ The checks and their state are given in the following table.
    * - Early sign-off checks (``make early``)
      - Constraints, exceptions and taps on the placed database
      - In CI
-   * - Scan shift simulation through every chain
-     - Each chain shifts a pattern from ``scan_in`` to ``scan_out``
-     - Not written yet
-   * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay
-     - Figures from sign-off timing of the routed design
-     - Not written yet. SLVT share after placement is 12.3% (run R03)
+   * - Scan shift simulation through every chain (``make scan-sim``)
+     - Each chain shifts a pattern from ``scan_in`` to ``scan_out`` in the shift mode
+     - Written. Passed on the 24 chains of a 32-lane trial layout in 40 s, not yet run on the final layout
+   * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay (``make lane-slack``,
+       ``vt-mix``, ``clock-skew``)
+     - Figures from the routed design and sign-off's parasitics
+     - Written and run on the 32-lane trial only (SLVT 10.5% on its clock tree database). SLVT share after placement
+       of the final run is 12.3% (run R03)
    * - Whole ``signoff`` run
      - Every check at both corners and both modes
-     - Not run yet
+     - Not run yet, since detailed routing of run R05 has not completed
 
 2. Survivors
 ============
@@ -93,3 +95,8 @@ today.
 - The testbench does not check scan mode, the exact latency of the crossings, an event in the cycle of a clearing
   write, or output data while ``m_axis_tvalid`` is low.
 - Lane counts 25 to 27 and 29 to 31 were tested only with weight images that are not committed.
+- ``u_sequencer.bus_host_channel_q`` samples the host row every cycle with no enable. It is used only while the
+  synchronized request's read is in flight, so the crossing is listed with the scheme ``other``. An enable from the
+  host pick would make it a qualified crossing that the command can check.
+- The frame buffer's clock lands 171 ps after the flops that launch its write data (run R05), which costs 14 hold
+  buffers a write bit.
