@@ -24,8 +24,9 @@ FLOW_CORES := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # The platform adds decaps of every Vt to the fill list. Placed after
-# routing, they can break spacing to the wires, so rows get plain fillers.
-FLOW_FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# routing, they can break spacing to the wires, so rows get plain fillers,
+# of every Vt in use, since the filler must match its neighbours' implant.
+FLOW_FILL := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Checks run through pipes, so bash with pipefail keeps their exit status.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
