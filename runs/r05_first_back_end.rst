@@ -6,10 +6,11 @@ R05 First back end at 24 lanes
 ======
 
 ``make clean-flow`` and ``make finish`` took the RTL at commit b026ef3 (LANES 24, SCAN_CHAINS 28) from synthesis
-through placement, scan stitching, clock trees, post-tree repair at both corners and global routing on 8 threads.
-Detailed routing started at 20:00 and had not finished when this record was written, so the routed timing, the DRC
-count and the whole sign-off run are not in it. A scratch run of the same hooks on the 32-lane placement of R02 came
-first and decided the chain grouping below.
+through placement, scan stitching, clock trees, post-tree repair at both corners, global and detailed routing on 8
+to 10 threads. The first detailed routing was stopped at 90% of its first pass, and the second ran from the global
+route database. The fill step then stopped, and the final report, the routed timing, the GDS and the whole sign-off
+run are not in this record. A scratch run of the same hooks on the 32-lane placement of R02 came first and decided
+the chain grouping below.
 
 2. Result
 =========
@@ -25,6 +26,7 @@ Global placement                   16 min
 Detailed placement and stitching   1 min 40 s
 Clock trees and repair             5 min 5 s
 Global route and repair            18 min 30 s
+Detailed route (10 threads)        81 min
 =================================  ===========
 
 The stitching script made 26 ``core_clk`` chains of 390 to 391 flops and 2 ``hclk`` chains of 210 to 211 flops, with
@@ -40,7 +42,23 @@ Global route, before repair        -42.5 / -3,715                -72.4 (worst)
 Global route, after repair         +0.014                        +11.7 (worst)       
 =================================  ================  ==========  ===================  ==========
 
-Both hold figures at global route are of the worst corner. Global routing had no overflow, with 14.7% usage (M2 24.2%, M3 22.4%). Hold repair after the tree stopped on the frame
+Detailed routing ended clean. Its markers fell over seven passes as follows, mostly M2 end-of-line, short and
+spacing markers in the dense central band, with a peak of 34 GB of memory.
+
+::
+
+   Number of violations: 24122 3213 1966 103 20 20 0
+   Total wire length = 577316 um.
+   Total number of vias = 762678.
+
+The fill step stopped because the fill list held LVT fillers only.
+
+::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list now holds the plain fillers of all three Vt flavours, which placed 801,154 fillers in a rerun of the
+step. Both hold figures at global route are of the worst corner. Global routing had no overflow, with 14.7% usage (M2 24.2%, M3 22.4%). Hold repair after the tree stopped on the frame
 buffer's write data.
 
 ::
