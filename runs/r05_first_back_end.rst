@@ -8,8 +8,8 @@ R05 First back end at 24 lanes
 ``make clean-flow`` and ``make finish`` took the RTL at commit b026ef3 (LANES 24, SCAN_CHAINS 28) from synthesis
 through placement, scan stitching, clock trees, post-tree repair at both corners, global and detailed routing on 8
 to 10 threads. The first detailed routing was stopped at 90% of its first pass, and the second ran from the global
-route database. The fill step then stopped, and the final report, the routed timing, the GDS and the whole sign-off
-run are not in this record. A scratch run of the same hooks on the 32-lane placement of R02 came first and decided
+route database. The fill step then stopped and was rerun with the fix below, and the flow's final report and GDS
+followed in 10 minutes. The whole sign-off run is not in this record. A scratch run of the same hooks on the 32-lane placement of R02 came first and decided
 the chain grouping below.
 
 2. Result
@@ -58,7 +58,20 @@ The fill step stopped because the fill list held LVT fillers only.
    [ERROR DPL-0050] No fillers found for RVTN.
 
 The fill list now holds the plain fillers of all three Vt flavours, which placed 801,154 fillers in a rerun of the
-step. Both hold figures at global route are of the worst corner. Global routing had no overflow, with 14.7% usage (M2 24.2%, M3 22.4%). Hold repair after the tree stopped on the frame
+step. Both hold figures at global route are of the worst corner.
+
+The flow's final report, with parasitics extracted from the routed layout, read as follows.
+
+::
+
+   slow  setup WNS    -45.4 ps  TNS     -157.4 ps  hold WNS      6.1 ps  TNS        0.0 ps
+   fast  setup WNS    259.9 ps  TNS        0.0 ps  hold WNS     -0.3 ps  TNS       -0.3 ps
+
+   -45.4 Startpoint: u_weight_bus.host_channel_return_q[1] -> Endpoint: u_ahb_regs.u_weight_loader.read_return_q[24]
+
+Every failing setup path but a few port paths is the host's weight read return, which crosses the die in one core
+cycle from the weight bus in the south-east to the weight loader in the north-west. A register stage on that return
+is the fix for the next run. Global routing had no overflow, with 14.7% usage (M2 24.2%, M3 22.4%). Hold repair after the tree stopped on the frame
 buffer's write data.
 
 ::

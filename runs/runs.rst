@@ -12,8 +12,8 @@ R01   1bf3e81    Synthesis            32     not timed     not timed     n/a    
 R02   1bf3e81    Detailed placement   32     -61.6         -483.1        n/a    n/a       n/a    61,941 um2
 R03   7753f6d    Global placement     24     +22.4         0.0           n/a    n/a       n/a    60,851 um2
 R04   8a797fb    RTL testbench        24-32  n/a           n/a           n/a    n/a       n/a    n/a
-R05   b026ef3    Detailed route       24     +0.014        0.0           +11.7  0         0      60,816 um2
+R05   b026ef3    GDS                  24     -45.4         -157.4        -0.3   0         0      60,816 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
-R05 is timed after the clock tree and global routing, with parasitics estimated from the global routes. Its DRC
-count is the detailed router's marker count. Its routed timing waits for the final report.
+R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner). Its DRC count is the
+detailed router's marker count, and the whole sign-off run is still to come.

@@ -27,7 +27,7 @@ each (records in `runs/`).
 | Utilization (cells, taps, macros over the core) | 54% | 54.0% at the floorplan, core 280.3 x 217.1 um | R03 |
 | Scan chains | at most 400 flops | 28 chains needed for 10,581 scan flops, not stitched yet | R03 |
 | SLVT share | at most 28% of cells | 12.3% after placement | R03 |
-| Setup and hold after clock trees and global route, SS and FF | not negative | setup +0.014 ps, hold +11.7 ps (estimated parasitics) | R05 |
+| Setup and hold after routing, SS and FF, flow's own report | not negative | setup -45.4 ps (TNS -157.4 ps, host read return), hold -0.3 ps | R05 |
 | Global route overflow | none | none, 14.7% usage | R05 |
 | Detailed route markers | none | none after seven passes | R05 |
 | Sign-off, both corners, both modes | SIGNOFF PASS | not run yet | |
@@ -38,9 +38,9 @@ Closed: the specification, the C reference model, the full RTL at 24 lanes, the 
 all passing), coverage and mutants in CI, constraints for both modes, and the flow through placement on the designed
 floorplan, with setup met after placement.
 
-Open: the back end runs through scan stitching, clock trees and a clean detailed route (R05), but the routed timing,
-the GDS, the hand-off views and the whole sign-off run have not completed yet, so `signoff/pending` lists no measured
-miss.
+Open: the back end runs through scan stitching, clock trees and a clean detailed route to GDS (R05). Setup misses by
+45.4 ps on the host's weight read return, which needs a register stage. The hand-off views and the whole sign-off run
+have not completed yet, so `signoff/pending` lists no measured miss.
 The RTL is not frozen. The project's own scan shift, lane slack, Vt mix and clock skew scripts have run only on a
 trial layout. The weaknesses known so far are listed in `doc/verification.rst`.
 
