@@ -87,12 +87,41 @@ if {$status != 0} {
   verdict "FAIL, timing not set up: $message" 2
 }
 
+# Drivers with no load (unused inputs, the tree's dummy loads) carry no
+# parasitics and are left out.
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
 
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   verdict "FAIL, parasitic annotation not reported" 2
+}
+
+set unannotated 0
+
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set net [sta::find_net $name]
+  } elseif {[set pin [sta::find_pin $name]] ne "NULL"} {
+    set net [$pin net]
+  } else {
+    verdict "FAIL, unannotated driver $name not found" 2
+  }
+  if {$net ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > 0} {
+      incr unannotated
+    }
+  }
+}
+
+if {$unannotated + $partial > 0} {
+  verdict "FAIL, $unannotated loaded drivers without parasitics, $partial partly annotated" 2
 }
 
 # -----------------------------------------------------------------------------
@@ -166,11 +195,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # Verdict
 # -----------------------------------------------------------------------------
 
-set text [format "worst %.1f ps at lane %d of %d, slow corner, %s parasitics (%s), %d drivers unannotated" \
-  $worst_slack $worst_lane $lanes $source [file tail $spef_file] $unannotated]
+set text [format "worst %.1f ps at lane %d, slow corner, %s parasitics (%s)" $worst_slack $worst_lane $source \
+  [file tail $spef_file]]
 
 if {$negative > 0} {
-  verdict "FAIL, $negative lanes negative, $text" 1
+  verdict "FAIL, $negative of $lanes lanes negative, $text" 1
 }
 
-verdict "PASS, $text" 0
+verdict "PASS, $lanes lanes, $text" 0
