@@ -10,6 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 .PHONY: help
 help:
 	@echo "make synth | floorplan | global-place | place | cts | route | finish | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
+	@echo "make scan-sim | lane-slack | vt-mix | clock-skew | own-checks"
 	@echo "make bump-sources | handoff | signoff"
 
 # -----------------------------------------------------------------------------

@@ -41,15 +41,17 @@ The checks and their state are given in the following table.
      - In CI
    * - Scan shift simulation through every chain (``make scan-sim``)
      - Each chain shifts a pattern from ``scan_in`` to ``scan_out`` in the shift mode
-     - Written. Passed on the 24 chains of a 32-lane trial layout in 40 s, not yet run on the final layout
+     - Passes on the 28 chains of run R05 (210 to 391 flops, 10,581 flops) in 39 s. It checks each chain's length and
+       inversion, not which flops it holds
    * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay (``make lane-slack``,
        ``vt-mix``, ``clock-skew``)
      - Figures from the routed design and sign-off's parasitics
-     - Written and run on the 32-lane trial only (SLVT 10.5% on its clock tree database). SLVT share after placement
-       of the final run is 12.3% (run R03)
+     - Run on R05 with the flow's own SPEF, before any sign-off run. Worst lane slack 18.4 ps (lane 9), no lane
+       negative. SLVT 10.9% of 76,330 cells. core_clk skew 135.0 ps slow and 75.7 ps fast, insertion 314 to 449 ps
+       slow. hclk skew 12.1 ps slow
    * - Whole ``signoff`` run
      - Every check at both corners and both modes
-     - Not run yet, since detailed routing of run R05 has not completed
+     - Not run yet. Run R05 reached GDS at the end of the session
 
 2. Survivors
 ============

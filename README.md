@@ -25,8 +25,9 @@ each (records in `runs/`).
 | Standard cells | about 50,000 (estimate); ceiling 100,000 | 65,249 after synthesis | R03 |
 | Setup slack after placement, func, SS | at least -44 ps (5% of 889 ps) | +22.4 ps (TNS 0) | R03 |
 | Utilization (cells, taps, macros over the core) | 54% | 54.0% at the floorplan, core 280.3 x 217.1 um | R03 |
-| Scan chains | at most 400 flops | 28 chains needed for 10,581 scan flops, not stitched yet | R03 |
-| SLVT share | at most 28% of cells | 12.3% after placement | R03 |
+| Scan chains | at most 400 flops | 28 chains of 210 to 391 flops, shift simulation passes | R05 |
+| SLVT share | at most 28% of cells | 10.9% of 76,330 cells after routing | R05 |
+| Accumulate-loop setup slack, every lane, SS | not negative | worst 18.4 ps (lane 9), flow's SPEF | R05 |
 | Setup and hold after routing, SS and FF, flow's own report | not negative | setup -45.4 ps (TNS -157.4 ps, host read return), hold -0.3 ps | R05 |
 | Global route overflow | none | none, 14.7% usage | R05 |
 | Detailed route markers | none | none after seven passes | R05 |
@@ -41,8 +42,8 @@ floorplan, with setup met after placement.
 Open: the back end runs through scan stitching, clock trees and a clean detailed route to GDS (R05). Setup misses by
 45.4 ps on the host's weight read return, which needs a register stage. The hand-off views and the whole sign-off run
 have not completed yet, so `signoff/pending` lists no measured miss.
-The RTL is not frozen. The project's own scan shift, lane slack, Vt mix and clock skew scripts have run only on a
-trial layout. The weaknesses known so far are listed in `doc/verification.rst`.
+The RTL is not frozen. The project's own scan shift, lane slack, Vt mix and clock skew scripts pass on R05, but with
+the flow's own parasitics rather than sign-off's. The weaknesses known so far are listed in `doc/verification.rst`.
 
 ## Use
 
