@@ -135,8 +135,9 @@ handoff: finish
 # -----------------------------------------------------------------------------
 
 # From a clean flow folder to GDS, then the sign-off command and the own
-# checks. Every step runs, and the last line counts the failures.
-SIGNOFF_STEPS := signoff-run check-floorplan xsim own-checks
+# checks and the hand-off views. Every step runs, and the last line counts
+# the failures.
+SIGNOFF_STEPS := signoff-run check-floorplan xsim own-checks handoff
 
 .PHONY: signoff signoff-run
 signoff:
@@ -149,8 +150,9 @@ signoff:
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
+# The configuration's flow folder is build/flow; another FLOW_WORK is passed on.
 signoff-run:
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT)/full
 
 # -----------------------------------------------------------------------------
 # Model, vectors and own simulations

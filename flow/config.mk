@@ -76,6 +76,11 @@ export MAX_ROUTING_LAYER       = M7
 
 export PLACE_DENSITY = 0.62
 
+# Slew is repaired to 80% of the Liberty limit on estimated wires: in R05 a
+# BUFx10 placement buffer drove 108 loads at 347 ps on extracted wires (limit
+# 320 ps) while the flow's estimate stood within the limit.
+export SLEW_MARGIN   = 20
+
 # Chains are stitched by location once the cells are placed.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 

@@ -35,6 +35,8 @@ module ahb_regs
   input  logic [3:0]   event_frame_done,
   input  logic [3:0]   event_frame_error,
   input  logic [3:0]   slot_busy,
+  input  logic         core_processing,
+  output logic         host_write_hold,
 
   // core memory port
   output logic         host_req,
@@ -158,6 +160,8 @@ module ahb_regs
     .mem_fail        (mem_fail),
     .mem_read_data   (mem_read_data),
     .core_in_reset   (core_in_reset),
+    .core_processing (core_processing),
+    .host_write_hold (host_write_hold),
     .host_req        (host_req),
     .host_write      (host_write),
     .host_state      (host_state),
@@ -276,17 +280,21 @@ module ahb_regs
 
   logic [3:0] slot_busy_q;
   logic       busy_q;
+  logic       active_q;
   logic [3:0] slot_busy_sync;
   logic       busy_sync;
+  logic       active_sync;
 
   // launch flops, so that each synchronizer sees one core flop
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       slot_busy_q <= 4'd0;
       busy_q      <= 1'b0;
+      active_q    <= 1'b0;
     end else begin
       slot_busy_q <= slot_busy;
       busy_q      <= |slot_busy;
+      active_q    <= core_processing;
     end
   end
 
@@ -304,6 +312,13 @@ module ahb_regs
     .rst (1'b0),
     .d   (busy_q),
     .q   (busy_sync)
+  );
+
+  sync_2ff u_active_sync (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (active_q),
+    .q   (active_sync)
   );
 
   // ---------------------------------------------------------------------------
@@ -393,6 +408,7 @@ module ahb_regs
         3'd1: begin
           register_value[0]   = busy_sync;
           register_value[1]   = core_in_reset;
+          register_value[2]   = active_sync;
           register_value[7:4] = slot_busy_sync;
         end
         3'd2: begin

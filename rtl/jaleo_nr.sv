@@ -144,6 +144,8 @@ module jaleo_nr
   logic [1:0]   output_stream;
   logic [2:0]   output_history;
   logic         output_idle;
+  logic         frame_processing;
+  logic         host_write_hold;
   logic         gain_valid;
   logic [4:0]   gain_index;
   logic [7:0]   gain_value;
@@ -194,6 +196,8 @@ module jaleo_nr
     .event_frame_done  (event_frame_done),
     .event_frame_error (event_frame_error),
     .slot_busy         (slot_busy),
+    .core_processing   (frame_processing),
+    .host_write_hold   (host_write_hold),
     .host_req          (host_req),
     .host_write        (host_write),
     .host_state        (host_state),
@@ -393,6 +397,8 @@ module jaleo_nr
     .output_stream         (output_stream),
     .output_history        (output_history),
     .output_idle           (output_idle),
+    .host_write_hold       (host_write_hold),
+    .frame_processing      (frame_processing),
     .tap_release           (tap_release)
   );
 

@@ -100,6 +100,8 @@ module sequencer
   output logic [1:0]                            output_stream,
   output logic [2:0]                            output_history,
   input  logic                                  output_idle,
+  input  logic                                  host_write_hold,
+  output logic                                  frame_processing,
   input  logic                                  tap_release
 );
 
@@ -321,7 +323,7 @@ module sequencer
 
   always_comb begin
     if (!frame_active_q) begin
-      start_ok = run && queue_count_q != 3'd0 && !state_busy;
+      start_ok = run && queue_count_q != 3'd0 && !state_busy && !host_write_hold;
     end else begin
       case (layer_q)
         LAYER_DENSE: start_ok = 1'b1;
@@ -337,6 +339,10 @@ module sequencer
   assign frame_start  = sweep_start && !frame_active_q;
   assign frame_finish = go && sweep_end && last_sweep && layer_q == LAYER_HEADS;
   assign queue_pop    = frame_start;
+
+  // A frame is processed from its start to its last output beat. Host writes
+  // are refused while this is high, and no frame starts while one is served.
+  assign frame_processing = frame_active_q || !output_idle;
 
   // ---------------------------------------------------------------------------
   // Sweep counters
@@ -1157,7 +1163,9 @@ module sequencer
       bus_row_advance_q  <= issue_advance_q;
       bus_slot_valid_q   <= issue_slot_q;
       bus_host_read_q    <= host_pick_q && !host_write;
-      bus_host_channel_q <= bank_channel(host_bank);
+      if (host_pick_q) begin
+        bus_host_channel_q <= bank_channel(host_bank);
+      end
     end
   end
 

@@ -22,6 +22,10 @@ module weight_loader (
   output logic [31:0]  mem_read_data,
   output logic         core_in_reset,
 
+  // core frame status
+  input  logic         core_processing,
+  output logic         host_write_hold,
+
   // core memory port
   output logic         host_req,
   output logic         host_write,
@@ -48,6 +52,8 @@ module weight_loader (
   logic        core_ack_q;
   logic        core_active_q;
   logic        reset_status_q;
+  logic        reject_q;
+  logic [31:0] read_pipe_q;
   logic [31:0] read_return_q;
 
   logic        ack_sync;
@@ -89,6 +95,7 @@ module weight_loader (
   logic staging_free;
   logic needs_core;
   logic answered;
+  logic rejected;
   logic abort;
   logic issue;
   logic capture;
@@ -100,13 +107,18 @@ module weight_loader (
   assign needs_core   = !mem_write | (mem_state ? mem_word[0] : &mem_word);
   assign answered     = request_q & ack_sync;
 
-  assign mem_fail      = mem_phase & !read_done_q & !answered & core_in_reset;
+  // reject_q is read only while the synchronized acknowledge is high: the core
+  // sets it in the edge that raises core_ack_q and holds it until the request
+  // falls, like the read-return word.
+  assign rejected      = answered & reject_q;
+
+  assign mem_fail      = mem_phase & !read_done_q & ((!answered & core_in_reset) | rejected);
   assign abort         = request_q & mem_fail;
   assign issue         = mem_phase & !mem_fail & needs_core & core_idle;
   assign capture       = answered & !command_write_q;
   assign staging_store = mem_phase & !mem_fail & !needs_core & staging_free;
 
-  assign mem_ready = read_done_q | (answered & command_write_q) | staging_store;
+  assign mem_ready = read_done_q | (answered & command_write_q & !reject_q) | staging_store;
 
   always_ff @(posedge hclk) begin
     if (hreset) begin
@@ -217,7 +229,9 @@ module weight_loader (
   logic armed_q;
   logic host_req_q;
   logic read_wait_q;
+  logic returned_q;
   logic start;
+  logic reject;
   logic granted;
   logic returned;
 
@@ -235,18 +249,27 @@ module weight_loader (
   assign granted  = host_req_q & host_grant;
   assign returned = read_wait_q & host_read_valid;
 
+  // A write (weight row or state word) is refused while the core processes a
+  // frame, from the frame's start to its last output beat, so that no frame
+  // mixes old and new weights or states. The sequencer starts no frame while
+  // a write request is seen or served, so the check at start cannot race a
+  // frame start. command_write_q is held from before the request rises.
+  assign reject          = start & command_write_q & core_processing;
+  assign host_write_hold = command_write_q & (request_sync | core_active_q);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       armed_q       <= 1'b0;
       host_req_q    <= 1'b0;
       read_wait_q   <= 1'b0;
+      returned_q    <= 1'b0;
       core_ack_q    <= 1'b0;
       core_active_q <= 1'b0;
     end else begin
       if (!request_sync) begin
         armed_q <= 1'b1;
       end
-      if (start) begin
+      if (start & !reject) begin
         host_req_q <= 1'b1;
       end else if (granted) begin
         host_req_q <= 1'b0;
@@ -256,7 +279,8 @@ module weight_loader (
       end else if (returned) begin
         read_wait_q <= 1'b0;
       end
-      if ((granted & command_write_q) | returned) begin
+      returned_q <= returned;
+      if ((granted & command_write_q) | returned_q | reject) begin
         core_ack_q <= 1'b1;
       end else if (!request_sync) begin
         core_ack_q <= 1'b0;
@@ -271,18 +295,47 @@ module weight_loader (
 
   assign host_req = host_req_q;
 
-  // read return (core, no reset)
+  // Refusal flag (core, no reset): loaded in each edge that raises the
+  // acknowledge, so it is held while the acknowledge is high.
+  logic reject_clk;
+
+  clock_gate u_reject_gate (
+    .clk         (core_clk),
+    .enable      ((granted & command_write_q) | returned_q | reject),
+    .test_enable (scan_en),
+    .gated_clk   (reject_clk)
+  );
+
+  always_ff @(posedge reject_clk) begin
+    reject_q <= reject;
+  end
+
+  // Read return (core, no reset), in two stages: the word is selected next to
+  // the weight bus and the state port, and moved to the acknowledge's flop in
+  // the following cycle, so that the return crosses the die in two cycles.
+  logic read_pipe_clk;
   logic read_return_clk;
+
+  clock_gate u_read_pipe_gate (
+    .clk         (core_clk),
+    .enable      (returned),
+    .test_enable (scan_en),
+    .gated_clk   (read_pipe_clk)
+  );
+
+  always_ff @(posedge read_pipe_clk) begin
+    read_pipe_q <= host_read_data[{command_word_q, 5'd0} +: 32];
+  end
 
   clock_gate u_read_return_gate (
     .clk         (core_clk),
-    .enable      (returned),
+    .enable      (returned_q),
     .test_enable (scan_en),
     .gated_clk   (read_return_clk)
   );
 
   always_ff @(posedge read_return_clk) begin
-    read_return_q <= host_read_data[{command_word_q, 5'd0} +: 32];
+    read_return_q <= read_pipe_q;
   end
 
   // ---------------------------------------------------------------------------

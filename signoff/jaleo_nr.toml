@@ -162,21 +162,13 @@ reason = "four-phase handshake of each frame done and frame error event, core to
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_regs.busy_q", "u_ahb_regs.slot_busy_q"]
-reason = "engine busy and slot busy status levels, read by the host through the STATUS register"
+from   = ["u_ahb_regs.busy_q", "u_ahb_regs.slot_busy_q", "u_ahb_regs.active_q"]
+reason = "busy, slot busy and frame-processing status levels, read by the host through the STATUS register"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_regs.u_weight_loader.reset_status_q"]
 reason = "core reset status, stretched to span an hclk period, turns core-side AHB accesses into ERROR"
-
-# The host channel register samples host_row in every cycle and is read only
-# beside bus_host_read, which rises at the edge that samples a held row.
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb_regs.u_weight_loader.host_row"]
-to     = ["u_sequencer.bus_host_channel"]
-reason = "channel of a host read, sampled every cycle and used only while bus_host_read, qualified by the request synchroniser, is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -185,8 +177,8 @@ reason = "staging data and command of a memory access, held from before the requ
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_regs.u_weight_loader.read_return_q"]
-reason = "read-return word, held by the core from before its acknowledge rises until the request falls"
+from   = ["u_ahb_regs.u_weight_loader.read_return_q", "u_ahb_regs.u_weight_loader.reject_q"]
+reason = "read-return word and write-refusal flag, loaded by the core in the edge that raises its acknowledge and held until the request falls"
 
 [[crossing]]
 scheme = "static"
