@@ -132,11 +132,14 @@ The following table gives the outcome where requests meet.
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-Weight write or read while frames run          Allowed. The access waits for a cycle in which the sequencer does
-                                               not use that bank. Whether a frame in process uses the old or the
-                                               new row is free. Weights should be changed with ``run`` at 0 and
-                                               STATUS.busy at 0.
-State memory access while frames run           Allowed. The access takes a cycle in which the core does not use
+Row commit or state write while a frame is     Two-cycle ERROR, and nothing is written. The staging register
+processed                                      keeps its words, so a later write of word 7 commits the row.
+                                               Staging writes (words 0 to 6) are not affected.
+Frame start while a row commit or state        The frame waits until the write is done.
+write is served
+Weight read while frames run                   Allowed. The read waits for a cycle in which the sequencer does
+                                               not use the bank's channel.
+State memory read while frames run             Allowed. The read takes a cycle in which the core does not use
                                                the memory. The order against the core's own accesses is free.
 Memory access during a core reset              ERROR response, staging writes included. A memory access in
                                                flight when the core reset is asserted completes with ERROR, and a
@@ -160,7 +163,7 @@ register map is given in the following table.
 Offset      Name            Access  Reset         Fields
 ==========  ==============  ======  ============  =============================================================
 0x18000     CTRL            RW      0x00000000    run (0), restart[3:0] (7:4)
-0x18004     STATUS          RO      see fields    busy (0), core_reset (1), slot_busy[3:0] (7:4)
+0x18004     STATUS          RO      see fields    busy (0), core_reset (1), active (2), slot_busy[3:0] (7:4)
 0x18008     IRQ_STATUS      RW1C    0x00000000    frame_done[3:0] (3:0), frame_error[3:0] (7:4)
 0x1800C     IRQ_ENABLE      RW      0x00000000    Enable of each IRQ_STATUS bit
 0x18010     SHIFT           RW      0x00080808    shift_dense (4:0), shift_gru (12:8), shift_head (20:16)
@@ -172,8 +175,10 @@ frame and the sequencer starts no queued frame. A frame whose processing has sta
 frames wait in their slots until run is 1 again. Writing 1 to CTRL.restart[s] requests a restart of stream s. The bit reads 1 until the
 core has cleared the frame counter, and writing 0 has no effect.
 
-STATUS.busy is 1 while the core holds a frame (a slot is busy). STATUS.core_reset is 1 while the core domain is in
-reset, as seen through a synchronizer, and reads 1 for up to five ``hclk`` cycles after the core reset is released.
+STATUS.busy is 1 while the core holds a frame (a slot is busy). STATUS.active is 1 while a frame is processed, from
+the start of its dense layer to its last output beat. Weights and states are written with run at 0 and active at 0,
+and a write that the core receives while a frame is processed gets ERROR (section 3.2). STATUS.core_reset is 1 while
+the core domain is in reset, as seen through a synchronizer, and reads 1 for up to five ``hclk`` cycles after the core reset is released.
 STATUS.slot_busy shows the slots. These status bits lag the core by up to three ``hclk`` cycles.
 
 IRQ_STATUS.frame_done[s] is set when the last beat of a frame of stream s has been sent, and frame_error[s] when a
@@ -198,8 +203,9 @@ Reset                Effect
                      except a read whose data had already crossed back, which completes with OKAY and correct
                      data. A pending restart completes after the reset.
 ``hresetn``          Registers at reset values, so run is 0 and no interrupt is pending. The core finishes
-                     the frame whose processing has started and starts no queued frame. Memory contents are unchanged, and a memory
-                     write in flight is either done whole or not done.
+                     the frame whose processing has started and starts no queued frame. STATUS.active falls
+                     after that frame's last beat, and row commits get ERROR until then. Memory contents are
+                     unchanged, and a memory write in flight is either done whole or not done.
 ===================  ===================================================================================
 
 6. Test

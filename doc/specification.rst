@@ -284,7 +284,8 @@ that holds two kinds of task (gates and candidates, gains and taps) drains in tw
 bias row wherever its bias index starts a new row (84 rows a frame at 24 and 32 lanes, 95 at 28).
 The first head sweep of a frame waits until the output has sent the last beat of the previous frame, every
 recurrent part of the GRU is in, and six of the eight words of h8' are written (the last two are written before the
-sweep reads them). Every head sweep waits until the deep filter's tap buffer has room for the taps of that sweep.
+sweep reads them). The gain stage holds one set of band gains, so this wait keeps a frame's gains in place until its
+last gain beat has left, however long the output stalls. Every head sweep waits until the deep filter's tap buffer has room for the taps of that sweep.
 The tap buffer holds ``2 * LANES + 16`` taps. Credits come back for whole bins, and a sweep's taps usually end inside
 a bin, so a buffer of exactly two sweeps would hold the array for about 170 cycles a frame at 24 lanes. The sequencer
 keeps a credit count of free tap entries, ``2 * LANES + 16`` after reset, takes the taps of a sweep at its start and
@@ -334,6 +335,14 @@ progress and accepts no new frame. AHB transfers are not accepted during ``hrese
 Handshakes between the domains are four-phase (level request, level acknowledge). A reset clears only the request,
 acknowledge and state flops of a handshake. The data that a request or acknowledge qualifies (staging address and
 data, read-return data) has no reset and holds until the handshake closes.
+
+A fabric reset can cut a memory access short while the core still serves it. The host side then waits four ``hclk``
+cycles and until the core's active level, seen through its synchronizer, is low before it takes the next memory
+access, holding that transfer with ``hreadyout`` low. The old access therefore completes with the staging register
+unchanged, and its acknowledge never answers a newer request. The core side refuses a row commit or a state write
+while a frame is processed (from its start to its last output beat), answering with a refusal flag that the host
+turns into ERROR, and the sequencer starts no frame while a write is seen or served. No frame therefore mixes old
+and new weights or states, and a write never meets a sweep in a bank. STATUS.active shows a frame in process.
 
 9.3 Frame counters and stream restart
 -------------------------------------
