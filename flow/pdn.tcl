@@ -1,6 +1,6 @@
 # =============================================================================
 # pdn.tcl
-# Power grid: followpins, M8 and M9 straps, SRAM via stacks
+# Power grid: followpins, M9 straps, SRAM mesh up to M8
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -43,8 +43,22 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # M8 straps lie over the SRAMs only. Over the rows M8 would run parallel to
 # the rails and cut their stacks to M9, which pdngen can't join to a parallel
-# layer. Over a macro they spread its current across the M9 straps above it,
-# and stacks join the macro's M4 supply stripes to M9 where they cross.
+# layer. Over a macro they spread its current across the M9 straps above it.
+#
+# Below M8 a mesh of M5, M6 and M7 stripes collects the macro's M4 supply
+# stripes. A direct M4 to M9 stack left a 1.6 um wide M7 pad at each
+# crossing (M7.W.2 allows 0.64 um), and most of its V5 cuts were dropped, so
+# R05 read 30% of drop at one weight bank. Cut pitches of 0.078 um (V6) and
+# 0.114 um (V7, V8) keep pdngen's arrays at the deck's cut spacing.
+set m5_width   0.120
+set m5_spacing 0.072
+set m5_pitch   2.160
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   4.320
+set m7_width   0.544
+set m7_spacing 0.500
+set m7_pitch   5.400
 set m8_width   1.600
 set m8_spacing 1.000
 set m8_pitch   10.800
@@ -61,7 +75,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
 
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.000
+add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.000
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.500
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114

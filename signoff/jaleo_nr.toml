@@ -29,7 +29,8 @@ gds   = "$flow/results/asap7/jaleo_nr/$variant/6_final.gds"
 
 # Bumps on a 50 um grid for each rail, VSS offset by half a pitch in both
 # directions. Each bump's 16 um pad feeds the M9 straps of its net under
-# it, a point a strap. Written by make bump-sources from the built grid.
+# it, a point a strap, bumps at the core's edge included. Written by make
+# bump-sources from the built grid.
 [power]
 sources.VDD = [
   ["M9", 25.680, 26.080],
@@ -40,6 +41,7 @@ sources.VDD = [
   ["M9", 176.880, 26.080],
   ["M9", 230.880, 26.080],
   ["M9", 220.080, 26.080],
+  ["M9", 274.080, 26.080],
   ["M9", 25.680, 76.080],
   ["M9", 79.680, 76.080],
   ["M9", 68.880, 76.080],
@@ -48,6 +50,7 @@ sources.VDD = [
   ["M9", 176.880, 76.080],
   ["M9", 230.880, 76.080],
   ["M9", 220.080, 76.080],
+  ["M9", 274.080, 76.080],
   ["M9", 25.680, 126.080],
   ["M9", 79.680, 126.080],
   ["M9", 68.880, 126.080],
@@ -56,6 +59,7 @@ sources.VDD = [
   ["M9", 176.880, 126.080],
   ["M9", 230.880, 126.080],
   ["M9", 220.080, 126.080],
+  ["M9", 274.080, 126.080],
   ["M9", 25.680, 176.080],
   ["M9", 79.680, 176.080],
   ["M9", 68.880, 176.080],
@@ -63,9 +67,20 @@ sources.VDD = [
   ["M9", 122.880, 176.080],
   ["M9", 176.880, 176.080],
   ["M9", 230.880, 176.080],
-  ["M9", 220.080, 176.080]
+  ["M9", 220.080, 176.080],
+  ["M9", 274.080, 176.080]
 ]
 sources.VSS = [
+  ["M9", 6.680, 1.080],
+  ["M9", 49.880, 1.080],
+  ["M9", 103.880, 1.080],
+  ["M9", 93.080, 1.080],
+  ["M9", 157.880, 1.080],
+  ["M9", 147.080, 1.080],
+  ["M9", 201.080, 1.080],
+  ["M9", 255.080, 1.080],
+  ["M9", 244.280, 1.080],
+  ["M9", 6.680, 51.080],
   ["M9", 49.880, 51.080],
   ["M9", 103.880, 51.080],
   ["M9", 93.080, 51.080],
@@ -74,6 +89,7 @@ sources.VSS = [
   ["M9", 201.080, 51.080],
   ["M9", 255.080, 51.080],
   ["M9", 244.280, 51.080],
+  ["M9", 6.680, 101.080],
   ["M9", 49.880, 101.080],
   ["M9", 103.880, 101.080],
   ["M9", 93.080, 101.080],
@@ -82,6 +98,7 @@ sources.VSS = [
   ["M9", 201.080, 101.080],
   ["M9", 255.080, 101.080],
   ["M9", 244.280, 101.080],
+  ["M9", 6.680, 151.080],
   ["M9", 49.880, 151.080],
   ["M9", 103.880, 151.080],
   ["M9", 93.080, 151.080],
@@ -90,6 +107,7 @@ sources.VSS = [
   ["M9", 201.080, 151.080],
   ["M9", 255.080, 151.080],
   ["M9", 244.280, 151.080],
+  ["M9", 6.680, 201.080],
   ["M9", 49.880, 201.080],
   ["M9", 103.880, 201.080],
   ["M9", 93.080, 201.080],
