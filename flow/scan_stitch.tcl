@@ -212,6 +212,11 @@ for {set spare [expr {[llength $ports] - $needed}]} {$spare > 0} {incr spare -1}
 # free clock) are stitched together, in the order of the curve. Links
 # between branches of the tree then occur a few times a chain, and only
 # those need hold buffers for the skew between branches.
+#
+# Both ends of a chain are port registers, which sign-off holds within 5% of
+# the period of the mean clock arrival. Flops behind a clock gate came up to
+# 65 ps late in R05, so each chain starts and ends on flops of the free clock
+# net, the port's own net before the tree is built.
 proc group_by_clock_net {units} {
   set rank  {}
   set keyed {}
@@ -222,10 +227,23 @@ proc group_by_clock_net {units} {
     }
     lappend keyed [list [dict get $rank $net] $unit]
   }
-  lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}
+  set free  {}
+  set gated {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set unit [lindex $item 1]
+    if {[llength [[[[lindex $unit 1 0] findITerm CLK] getNet] getBTerms]] > 0} {
+      lappend free $unit
+    } else {
+      lappend gated $unit
+    }
+  }
+  if {[llength $free] < 2} {
+    return [concat $free $gated]
+  }
+  concat [lrange $free 0 0] $gated [lrange $free 1 end]
 }
 
-set chains {}
+set pieces_of {}
 
 dict for {clock list} $ordered {
   set total  [dict get $flop_count $clock]
@@ -237,14 +255,70 @@ dict for {clock list} $ordered {
     lappend members $unit
     incr done [llength [lindex $unit 1]]
     if {$done >= round(double($total) * ($piece + 1) / $pieces)} {
-      lappend chains [list $clock [concat {*}[lmap unit [group_by_clock_net $members] {lindex $unit 1}]]]
+      lappend pieces_of [list $clock $members]
       set members {}
       incr piece
     }
   }
   if {[llength $members] > 0} {
-    lappend chains [list $clock [concat {*}[lmap unit [group_by_clock_net $members] {lindex $unit 1}]]]
+    lappend pieces_of [list $clock $members]
   }
+}
+
+# A piece of the die with fewer than two free flops, such as a block of MAC
+# lanes, borrows them from the nearest piece of its clock that has spare ones.
+proc free_units {units} {
+  lmap unit $units {
+    expr {[llength [[[[lindex $unit 1 0] findITerm CLK] getNet] getBTerms]] > 0 ? $unit : [continue]}
+  }
+}
+
+proc units_centroid {units} {
+  set sum_x 0
+  set sum_y 0
+  foreach unit $units {
+    lassign [lindex $unit 0] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $units]}] [expr {$sum_y / [llength $units]}]
+}
+
+for {set taker 0} {$taker < [llength $pieces_of]} {incr taker} {
+  lassign [lindex $pieces_of $taker] clock units
+  while {[llength [free_units $units]] < 2} {
+    lassign [units_centroid $units] taker_x taker_y
+    set giver ""
+    set giver_distance 0
+    for {set other 0} {$other < [llength $pieces_of]} {incr other} {
+      lassign [lindex $pieces_of $other] other_clock other_units
+      if {$other == $taker || $other_clock ne $clock || [llength [free_units $other_units]] < 3} {
+        continue
+      }
+      lassign [units_centroid $other_units] other_x other_y
+      set distance [expr {abs($other_x - $taker_x) + abs($other_y - $taker_y)}]
+      if {$giver eq "" || $distance < $giver_distance} {
+        set giver $other
+        set giver_distance $distance
+      }
+    }
+    if {$giver eq ""} {
+      utl::warn FLW 212 "a $clock chain has fewer than two flops on the free clock net, so an end lies behind a clock gate"
+      break
+    }
+    lassign [lindex $pieces_of $giver] giver_clock giver_units
+    set moved [lindex [free_units $giver_units] end]
+    lset pieces_of $giver [list $clock [lsearch -all -inline -not -exact $giver_units $moved]]
+    lappend units $moved
+    lset pieces_of $taker [list $clock $units]
+  }
+}
+
+set chains {}
+
+foreach item $pieces_of {
+  lassign $item clock units
+  lappend chains [list $clock [concat {*}[lmap unit [group_by_clock_net $units] {lindex $unit 1}]]]
 }
 
 # -----------------------------------------------------------------------------
