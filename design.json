@@ -67,7 +67,9 @@
       "+test=backpressure",
       "+test=restart",
       "+test=framing",
-      "+test=readback"
+      "+test=readback",
+      "+test=late_ack",
+      "+test=weight_reload"
     ]
   },
   "spec": "doc/specification.rst",

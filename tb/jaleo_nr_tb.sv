@@ -52,9 +52,29 @@ module jaleo_nr_tb;
   localparam int          IRQ_LAG_LIMIT   = 16;
   localparam int          RUN_LAG         = 16;
 
+  localparam int          LONG_STALL_BEAT    = 20;
+  localparam int          LONG_STALL_CYCLES  = 4500;
+
   localparam int          CORE_COMMIT_ROW    = 2 * BANK_ROWS + 9;
   localparam int          FABRIC_COMMIT_ROW  = 4 * BANK_ROWS + 77;
   localparam int          READBACK_ROWS [12] = '{0, 1, 255, 256, 767, 1023, 1024, 1535, 1663, 1664, 1700, 1747};
+
+  // Reads placed in the head sweeps of a frame, whose first head rows are in banks 3 and 4
+  localparam int          LATE_READ_BEAT     = 2;
+  localparam int          LATE_READ_ROW      = 4 * BANK_ROWS + 150;
+  localparam int          LATE_NEXT_ROW      = 4 * BANK_ROWS + 40;
+  localparam int          LATE_READ_WORD     = 3;
+  localparam int          LATE_NEXT_WORD     = 5;
+  localparam int          LATE_STATE_WORD    = 8'hf1;
+  localparam int          LATE_NEXT_STATE    = 8'hf2;
+  localparam int          LATE_COMMIT_ROW    = 3 * BANK_ROWS + 100;
+  localparam int          LATE_NEXT_COMMIT   = 6 * BANK_ROWS + 60;
+
+  localparam int          RELOAD_ROW         = 5 * BANK_ROWS + 30;
+  localparam int          RELOAD_READ_ROW    = 2 * BANK_ROWS + 201;
+  localparam int          RELOAD_STATE_WORD  = 8'hf4;
+  localparam logic [63:0] RELOAD_STATE_VALUE = 64'h6a09_e667_bb67_ae85;
+  localparam int          RELOAD_GRU_DELAY   = 600;
 
   // ===========================================================================
   // Types
@@ -1779,7 +1799,79 @@ module jaleo_nr_tb;
       if (hold_stall_cycles < 1000) begin
         fail($sformatf("second hold stalled the output for %0d cycles only", hold_stall_cycles));
       end
+
+      long_stall();
       check_status_idle("at the end of the run");
+    endtask
+
+    // A stall in the gain beats of one frame, longer than all sweeps of the
+    // frame queued behind it, must not let that frame's gains replace them.
+    static task automatic long_stall();
+      expect_item_t held;
+      expect_item_t behind;
+      int           held_index;
+      int           held_last_cycle;
+      int           behind_first_cycle;
+      int           start;
+
+      ready_percent     = 100;
+      input_gap_percent = 0;
+      held_index        = output_frames;
+      hold_armed        = 1'b1;
+      hold_frame        = held_index;
+      hold_beat         = LONG_STALL_BEAT;
+      hold_cycles       = LONG_STALL_CYCLES;
+      hold_stall_cycles = 0;
+      send_next(0);
+      send_next(1);
+
+      start = core_cycle;
+      forever begin
+        core_sample_point();
+        if (hold_started) begin
+          break;
+        end
+        if (core_cycle - start > 2 * FRAME_LIMIT) begin
+          fatal("long stall never started");
+        end
+      end
+      if (expect_queue.size() != 2) begin
+        fatal($sformatf("bench: %0d frames queued at the start of the long stall, expected 2", expect_queue.size()));
+      end
+      held   = expect_queue[0];
+      behind = expect_queue[1];
+
+      // order of the two frames at the output
+      held_last_cycle    = -1;
+      behind_first_cycle = -1;
+      start              = core_cycle;
+      forever begin
+        core_sample_point();
+        if (held_last_cycle < 0 && output_frames > held_index) begin
+          held_last_cycle = core_cycle;
+        end
+        if (behind_first_cycle < 0 && (output_frames > held_index + 1
+                                       || output_frames == held_index + 1 && output_beat > 0)) begin
+          behind_first_cycle = core_cycle;
+        end
+        if (output_frames >= held_index + 2) begin
+          break;
+        end
+        if (core_cycle - start > LONG_STALL_CYCLES + 3 * FRAME_LIMIT) begin
+          fatal("frames around the long stall did not complete");
+        end
+      end
+
+      if (hold_stall_cycles < LONG_STALL_CYCLES) begin
+        fail($sformatf("long stall held the output for %0d cycles only", hold_stall_cycles));
+      end
+      if (behind_first_cycle <= held_last_cycle) begin
+        fail($sformatf("first beat of stream %0d at cycle %0d, not after the last beat of stream %0d at cycle %0d",
+                       behind.stream, behind_first_cycle, held.stream, held_last_cycle));
+      end
+      note($sformatf("frame of stream %0d held %0d cycles at beat %0d, next frame completed %0d cycles after it",
+                     held.stream, hold_stall_cycles, LONG_STALL_BEAT,
+                     last_completion_cycle[behind.stream] - held_last_cycle));
     endtask
 
     // =========================================================================
@@ -2124,6 +2216,445 @@ module jaleo_nr_tb;
       reg_check(ADDR_IRQ_STATUS, 32'h0f, "IRQ_STATUS with no interrupt enabled");
     endtask
 
+    // =========================================================================
+    // Run: memory access cut short by a fabric reset
+    // =========================================================================
+
+    static task automatic restore_configuration();
+      reg_write(ADDR_SHIFT, shift_value);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0f);
+      reg_write(ADDR_CTRL, CTRL_RUN);
+    endtask
+
+    // Beats 0 to 15 leave as the head sweeps give their taps, so a low beat
+    // of a frame places the caller inside that frame's head sweeps.
+    static task automatic wait_output_beat(input int frame_index, input int beat);
+      int start;
+      start = core_cycle;
+      forever begin
+        core_sample_point();
+        if (output_frames == frame_index && output_beat >= beat) begin
+          break;
+        end
+        if (output_frames > frame_index || core_cycle - start > 3 * FRAME_LIMIT) begin
+          fatal($sformatf("bench: beat %0d of output frame %0d not seen", beat, frame_index));
+        end
+      end
+    endtask
+
+    // A one-cycle fabric reset cuts a read short while it waits, and a read
+    // of another address follows in the first cycle after the release.
+    static task automatic reset_during_read(input logic [16:0] address, input logic [16:0] next_address,
+                                            input logic [31:0] cut_data, input logic [31:0] next_data,
+                                            input int delay, input string what);
+      bit cut_short;
+
+      cut_short = 1'b0;
+      fork
+        begin
+          ahb_clear();
+          ahb_push(address, 1'b0, '0);
+          ahb_execute();
+          cut_short = ahb_aborted;
+        end
+        begin
+          forever begin
+            hclk_sample_point();
+            if (ahb_accepted >= 1) begin
+              break;
+            end
+          end
+          repeat (delay) begin
+            hclk_sample_point();
+          end
+          fabric_reset_pulse(0, 1'b0);
+        end
+      join
+      if (!cut_short) begin
+        fatal($sformatf("bench: %s read at %h completed before the fabric reset %0d cycles in", what, address,
+                        delay));
+      end
+
+      ahb_clear();
+      ahb_push(next_address, 1'b0, '0);
+      ahb_execute(1'b1);
+      if (ahb_aborted || ahb_error[0]) begin
+        fail($sformatf("%s read at %h in the first cycle after hresetn answered ERROR", what, next_address));
+      end else if (ahb_read_data[0] != next_data) begin
+        fail($sformatf("%s read at %h after a reset %0d cycles into the read of %h returned %h, expected %h (cut %h)",
+                       what, next_address, delay, address, ahb_read_data[0], next_data, cut_data));
+      end
+      note($sformatf("%s read cut %0d hclk cycles into its wait, next read held %0d hclk cycles", what, delay,
+                     ahb_waits[0]));
+
+      restore_configuration();
+    endtask
+
+    static task automatic push_commit(input bit state, input int index, input logic [255:0] data,
+                                      input bit last_only = 1'b0);
+      if (state) begin
+        if (!last_only) begin
+          ahb_push(state_address(index, 0), 1'b1, data[31:0], TRANS_NONSEQ);
+        end
+        ahb_push(state_address(index, 1), 1'b1, data[63:32], last_only ? TRANS_NONSEQ : TRANS_SEQ);
+      end else if (last_only) begin
+        ahb_push(row_address(index, 7), 1'b1, data[255:224]);
+      end else begin
+        push_row_write(index, data);
+      end
+    endtask
+
+    static task automatic read_back(input bit state, input int index, output logic [255:0] data, output bit error);
+      logic [63:0] word;
+      if (state) begin
+        state_read(index, word, error);
+        data = 256'(word);
+      end else begin
+        row_read(index, data, error);
+      end
+    endtask
+
+    // A commit cut short by a one-cycle fabric reset leaves its target old or
+    // new as a whole, and a commit of another pattern to another address in
+    // the first cycle after the release writes exactly that pattern.
+    static task automatic reset_during_commit(input bit state, input int index, input int next_index, input int delay,
+                                              input logic [255:0] pattern, input logic [255:0] next_pattern,
+                                              inout logic [255:0] contents);
+      string        what;
+      int           last_word;
+      bit           cut_short;
+      bit           error;
+      logic [255:0] after;
+
+      what      = state ? "state word" : "weight row";
+      last_word = state ? 2 : 8;
+      cut_short = 1'b0;
+      fork
+        begin
+          ahb_clear();
+          push_commit(state, index, pattern);
+          ahb_execute();
+          cut_short = ahb_aborted;
+        end
+        begin
+          forever begin
+            hclk_sample_point();
+            if (ahb_accepted >= last_word) begin
+              break;
+            end
+          end
+          repeat (delay) begin
+            hclk_sample_point();
+          end
+          fabric_reset_pulse(0, 1'b0);
+        end
+      join
+      if (!cut_short) begin
+        fatal($sformatf("bench: %s %0d commit completed before the fabric reset %0d cycles in", what, index, delay));
+      end
+
+      ahb_clear();
+      push_commit(state, next_index, next_pattern);
+      ahb_execute(1'b1);
+      if (ahb_aborted || any_error()) begin
+        fail($sformatf("%s %0d commit in the first cycle after hresetn answered ERROR", what, next_index));
+      end
+      note($sformatf("%s commit cut %0d hclk cycles into its wait, next commit held %0d hclk cycles", what, delay,
+                     ahb_waits[0]));
+
+      read_back(state, next_index, after, error);
+      if (error) begin
+        fail($sformatf("%s %0d read answered ERROR after the commits", what, next_index));
+      end else if (after != next_pattern) begin
+        fail($sformatf("%s %0d committed after a reset %0d cycles into another commit reads %h, expected %h", what,
+                       next_index, delay, after, next_pattern));
+      end
+
+      read_back(state, index, after, error);
+      if (error) begin
+        fail($sformatf("%s %0d read answered ERROR after the commits", what, index));
+      end else if (after == pattern) begin
+        contents = pattern;
+      end else if (after != contents) begin
+        fail($sformatf("%s %0d cut %0d cycles into its commit reads %h, neither old %h nor new %h", what, index,
+                       delay, after, contents, pattern));
+      end
+    endtask
+
+    static task automatic test_late_ack();
+      logic [31:0]  read_data;
+      logic [31:0]  next_data;
+      logic [63:0]  state_value;
+      logic [63:0]  next_state_value;
+      logic [255:0] row_contents;
+      logic [255:0] state_contents;
+      bit           error;
+      int           frame_index;
+      int           read_waits;
+      int           state_waits;
+
+      configure(32'h0f);
+      read_data        = weight_image[LATE_READ_ROW][32*LATE_READ_WORD +: 32];
+      next_data        = weight_image[LATE_NEXT_ROW][32*LATE_NEXT_WORD +: 32];
+      state_value      = 64'hc3a5_0f96_1e2d_3c4b;
+      next_state_value = 64'h0123_8899_4567_ccdd;
+      if (read_data == next_data) begin
+        fatal("bench: the two weight words read are equal");
+      end
+      state_write(LATE_STATE_WORD, state_value, error);
+      state_write(LATE_NEXT_STATE, next_state_value, error);
+
+      for (int index = 0; index < 3 * STREAMS; index++) begin
+        send_next(index % STREAMS);
+      end
+
+      // waits of whole reads in the head sweeps
+      wait_output_beat(0, LATE_READ_BEAT);
+      ahb_clear();
+      ahb_push(row_address(LATE_READ_ROW, LATE_READ_WORD), 1'b0, '0);
+      ahb_push(state_address(LATE_STATE_WORD, 0), 1'b0, '0);
+      ahb_execute();
+      if (any_error() || ahb_read_data[0] != read_data || ahb_read_data[1] != state_value[31:0]) begin
+        fail($sformatf("reads in the head sweeps returned %h and %h, expected %h and %h", ahb_read_data[0],
+                       ahb_read_data[1], read_data, state_value[31:0]));
+      end
+      read_waits  = ahb_waits[0];
+      state_waits = ahb_waits[1];
+      note($sformatf("weight read in the head sweeps waits %0d hclk cycles, state read %0d", read_waits,
+                     state_waits));
+
+      // reads cut short in the head sweeps of successive frames
+      frame_index = 1;
+      for (int delay = 0; delay < read_waits - 1; delay++) begin
+        wait_output_beat(frame_index, LATE_READ_BEAT);
+        reset_during_read(row_address(LATE_READ_ROW, LATE_READ_WORD), row_address(LATE_NEXT_ROW, LATE_NEXT_WORD),
+                          read_data, next_data, delay, "weight");
+        frame_index = output_frames + 1;
+      end
+      for (int delay = 0; delay < state_waits - 2; delay += 2) begin
+        wait_output_beat(frame_index, LATE_READ_BEAT);
+        reset_during_read(state_address(LATE_STATE_WORD, 0), state_address(LATE_NEXT_STATE, 1), state_value[31:0],
+                          next_state_value[63:32], delay, "state");
+        frame_index = output_frames + 1;
+      end
+      wait_drained(12 * FRAME_LIMIT, "traffic with the cut reads");
+
+      // commits cut short with the engine idle
+      ahb_clear();
+      push_commit(1'b0, LATE_COMMIT_ROW, weight_image[LATE_COMMIT_ROW]);
+      ahb_execute();
+      read_waits = ahb_waits[7];
+      error      = any_error();
+      ahb_clear();
+      push_commit(1'b1, LATE_STATE_WORD, 256'(state_value));
+      ahb_execute();
+      state_waits = ahb_waits[1];
+      if (error || any_error()) begin
+        fail("commits with the engine idle answered ERROR");
+      end
+      note($sformatf("row commit waits %0d hclk cycles, state word commit %0d", read_waits, state_waits));
+      row_contents = weight_image[LATE_COMMIT_ROW];
+      for (int delay = 0; delay < read_waits - 1; delay++) begin
+        reset_during_commit(1'b0, LATE_COMMIT_ROW, LATE_NEXT_COMMIT, delay,
+                            ~weight_image[LATE_COMMIT_ROW] ^ {8{32'(delay)}},
+                            weight_image[LATE_NEXT_COMMIT] ^ {8{32'(delay + 1) << 8}}, row_contents);
+      end
+      state_contents = 256'(state_value);
+      for (int delay = 0; delay < state_waits - 1; delay++) begin
+        reset_during_commit(1'b1, LATE_STATE_WORD, LATE_NEXT_STATE, delay, 256'(64'(~state_value ^ 64'(delay))),
+                            256'(64'(next_state_value ^ 64'(delay + 1) << 16)), state_contents);
+      end
+
+      // image restored, traffic again
+      row_write(LATE_COMMIT_ROW, weight_image[LATE_COMMIT_ROW], error);
+      row_write(LATE_NEXT_COMMIT, weight_image[LATE_NEXT_COMMIT], error);
+      row_check(LATE_COMMIT_ROW, weight_image[LATE_COMMIT_ROW], "after its restore");
+      row_check(LATE_NEXT_COMMIT, weight_image[LATE_NEXT_COMMIT], "after its restore");
+      restore_configuration();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        send_next(stream);
+      end
+      wait_drained(6 * FRAME_LIMIT, "traffic after the cut commits");
+      check_status_idle("at the end of the run");
+    endtask
+
+    // =========================================================================
+    // Run: weight reload while the core finishes a frame
+    // =========================================================================
+
+    // While a frame is processed a state write and a row commit end in ERROR
+    // and write nothing, while staging writes and reads are served as usual.
+    static task automatic refused_writes(input logic [255:0] data, input string when);
+      ahb_clear();
+      push_commit(1'b1, RELOAD_STATE_WORD, 256'(~RELOAD_STATE_VALUE));
+      push_commit(1'b0, RELOAD_ROW, data);
+      ahb_execute();
+      if (ahb_aborted) begin
+        fatal($sformatf("bench: writes %s abandoned", when));
+      end
+      if (ahb_error[0]) begin
+        fail($sformatf("low half of a state word %s answered ERROR", when));
+      end else if (ahb_waits[0] != 0) begin
+        fail($sformatf("low half of a state word %s took %0d wait states", when, ahb_waits[0]));
+      end
+      if (!ahb_error[1]) begin
+        fail($sformatf("state word commit %s answered OKAY", when));
+      end
+      for (int word = 0; word < 7; word++) begin
+        if (ahb_error[2 + word]) begin
+          fail($sformatf("staging write of word %0d %s answered ERROR", word, when));
+        end else if (ahb_waits[2 + word] != 0) begin
+          fail($sformatf("staging write of word %0d %s took %0d wait states", word, when, ahb_waits[2 + word]));
+        end
+      end
+      if (!ahb_error[9]) begin
+        fail($sformatf("row commit %s answered OKAY", when));
+      end
+
+      row_check(RELOAD_READ_ROW, weight_image[RELOAD_READ_ROW], when);
+      state_check(RELOAD_STATE_WORD, RELOAD_STATE_VALUE, $sformatf("state word read %s", when));
+    endtask
+
+    static function automatic bit frame_done(input expect_item_t item, input int after_cycle);
+      return last_completion_cycle[item.stream] > after_cycle && last_completed_frame[item.stream] == item.frame;
+    endfunction
+
+    static task automatic test_weight_reload();
+      logic [255:0] reload_data;
+      logic [31:0]  status;
+      logic [31:0]  slots;
+      bit           error;
+      expect_item_t current;
+      int           start;
+      int           commits;
+      int           status_reads;
+      int           read_cycle;
+      int           status_lag;
+
+      configure(32'h0f);
+      reload_data = ~weight_image[RELOAD_ROW];
+      status_lag  = int'(4.0 * HCLK_PERIOD / core_period) + 1;
+      state_write(RELOAD_STATE_WORD, RELOAD_STATE_VALUE, error);
+      reg_check(ADDR_STATUS, 32'h0, "STATUS.active with the engine idle", 32'h4);
+
+      // writes refused while a frame is held at the output
+      hold_armed        = 1'b1;
+      hold_frame        = 0;
+      hold_beat         = 40;
+      hold_cycles       = 1500;
+      hold_stall_cycles = 0;
+      send_next(0);
+      send_next(1);
+      start = core_cycle;
+      forever begin
+        core_sample_point();
+        if (hold_started) begin
+          break;
+        end
+        if (core_cycle - start > 2 * FRAME_LIMIT) begin
+          fatal("first output frame never reached its hold");
+        end
+      end
+      reg_check(ADDR_STATUS, 32'h5, "STATUS with a frame held at the output", 32'h7);
+      refused_writes(reload_data, "while a frame is held at the output");
+      if (!hold_armed) begin
+        fatal("bench: refused writes outlasted the hold");
+      end
+      wait_drained(3 * FRAME_LIMIT, "frames around the refused writes");
+      row_check(RELOAD_ROW, weight_image[RELOAD_ROW], "after commits refused in traffic");
+      state_check(RELOAD_STATE_WORD, RELOAD_STATE_VALUE, "state word after writes refused in traffic");
+
+      // fabric reset in the GRU sweeps of a frame, two more queued
+      check_status_idle("before the fabric reset");
+      send_next(2);
+      send_next(3);
+      send_next(0);
+      reg_poll(ADDR_STATUS, 32'h4, 32'h4, FRAME_LIMIT, "STATUS.active at the start of a frame");
+      wait_core(RELOAD_GRU_DELAY);
+      if (expect_queue.size() != 3 || output_beat != 0 || !input_drained()) begin
+        fatal("bench: fabric reset not placed in the GRU sweeps with two frames queued");
+      end
+      current = expect_queue[0];
+      slots   = '0;
+      slots[4 + expect_queue[1].stream] = 1'b1;
+      slots[4 + expect_queue[2].stream] = 1'b1;
+      fabric_reset_pulse(3, 1'b0);
+
+      // SHIFT again before the heads of the frame in progress sample it
+      reg_write(ADDR_SHIFT, shift_value, 1'b1);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0f);
+      reg_check(ADDR_STATUS, 32'h5, "STATUS after the fabric reset", 32'h7);
+      row_check(RELOAD_READ_ROW, weight_image[RELOAD_READ_ROW], "as the first memory access after the fabric reset");
+      refused_writes(reload_data, "after the fabric reset");
+
+      // commits while the frame's heads still run
+      commits = 0;
+      while (expect_queue[0].stream == current.stream && output_beat < 16) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[2] != 1'b1) begin
+          fail($sformatf("STATUS reads %h before output beat 16 of the frame in progress", status));
+        end
+        ahb_clear();
+        push_commit(1'b0, RELOAD_ROW, reload_data, 1'b1);
+        ahb_execute();
+        if (!ahb_error[0]) begin
+          fail($sformatf("row commit %0d while the frame finishes answered OKAY", commits));
+        end
+        commits++;
+      end
+      if (commits < 4) begin
+        fatal($sformatf("bench: only %0d commits placed in the head sweeps", commits));
+      end
+
+      // STATUS.active falls with the frame's last beat
+      status_reads = 0;
+      start        = hclk_cycle;
+      forever begin
+        reg_read(ADDR_STATUS, status);
+        read_cycle = core_cycle;
+        status_reads++;
+        if (status[2]) begin
+          if (frame_done(current, fabric_reset_cycle)
+              && read_cycle - last_completion_cycle[current.stream] > status_lag) begin
+            fail($sformatf("STATUS.active still 1 %0d cycles after the last beat", read_cycle
+                           - last_completion_cycle[current.stream]));
+            break;
+          end
+        end else begin
+          if (!frame_done(current, fabric_reset_cycle)) begin
+            fail("STATUS.active 0 before the last beat of the frame in progress");
+          end
+          break;
+        end
+        if (hclk_cycle - start > FRAME_LIMIT) begin
+          fatal("STATUS.active never fell after the fabric reset");
+        end
+      end
+      note($sformatf("%0d commits refused, STATUS.active fell after %0d reads, %0d cycles after the fabric reset",
+                     commits, status_reads, read_cycle - fabric_reset_cycle));
+      reg_check(ADDR_STATUS, 32'h1 | slots, "STATUS with two frames held at run 0", 32'hf7);
+
+      // staging kept its words, so word 7 alone commits the row
+      ahb_clear();
+      push_commit(1'b0, RELOAD_ROW, reload_data, 1'b1);
+      ahb_execute();
+      if (ahb_error[0]) begin
+        fail("row commit with STATUS.active at 0 answered ERROR");
+      end
+      row_check(RELOAD_ROW, reload_data, "committed by word 7 after the refusals");
+      state_check(RELOAD_STATE_WORD, RELOAD_STATE_VALUE, "state word after the refused writes");
+
+      // reload and traffic on the old image
+      row_write(RELOAD_ROW, weight_image[RELOAD_ROW], error);
+      row_check(RELOAD_ROW, weight_image[RELOAD_ROW], "after the reload");
+      state_write(RELOAD_STATE_WORD, ~RELOAD_STATE_VALUE, error);
+      state_check(RELOAD_STATE_WORD, ~RELOAD_STATE_VALUE, "state word written with STATUS.active at 0");
+      reg_write(ADDR_CTRL, CTRL_RUN);
+      wait_drained(3 * FRAME_LIMIT, "frames held at the reload");
+      check_status_idle("at the end of the run");
+      reg_check(ADDR_STATUS, 32'h0, "STATUS.active at the end of the run", 32'h4);
+    endtask
+
   endclass
 
   // ===========================================================================
@@ -2209,14 +2740,16 @@ module jaleo_nr_tb;
 
     bench::power_up();
     case (test_name)
-      "workload":     bench::test_workload();
-      "core_reset":   bench::test_core_reset();
-      "fabric_reset": bench::test_fabric_reset();
-      "backpressure": bench::test_backpressure();
-      "restart":      bench::test_restart();
-      "framing":      bench::test_framing();
-      "readback":     bench::test_readback();
-      default:        bench::fail($sformatf("unknown run %s", test_name));
+      "workload":      bench::test_workload();
+      "core_reset":    bench::test_core_reset();
+      "fabric_reset":  bench::test_fabric_reset();
+      "backpressure":  bench::test_backpressure();
+      "restart":       bench::test_restart();
+      "framing":       bench::test_framing();
+      "readback":      bench::test_readback();
+      "late_ack":      bench::test_late_ack();
+      "weight_reload": bench::test_weight_reload();
+      default:         bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::finish_bench();
   end
