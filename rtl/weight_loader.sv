@@ -113,7 +113,7 @@ module weight_loader (
   assign rejected      = answered & reject_q;
 
   assign mem_fail      = mem_phase & !read_done_q & ((!answered & core_in_reset) | rejected);
-  assign abort         = request_q & mem_fail;
+  assign abort         = request_q & mem_fail & !answered;
   assign issue         = mem_phase & !mem_fail & needs_core & core_idle;
   assign capture       = answered & !command_write_q;
   assign staging_store = mem_phase & !mem_fail & !needs_core & staging_free;
