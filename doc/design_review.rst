@@ -71,3 +71,34 @@ The findings, their fixes and the tests or runs that cover them are given in the
      - Medium
      - One utilization definition (cells, taps and macros over the whole core, on the scan netlist), with the core sized from the measured area.
      - The floorplan check in CI, and ``signoff`` placement and macros
+
+2. Second review
+================
+
+A second reading of the plan against the requirements gave three more cases, none of them run at the time. Each was
+then given a directed bench check on the design, and the outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - RV-11
+     - A long output stall lets the next frame's gain sweep overwrite the band gains of the frame being sent. With the output held from beat 20 for over 1,100 cycles, the next frame runs its dense layer, GRU and gain sweep, and the rest of the first frame is scaled with the new gains.
+     - Already handled
+     - The first head sweep of a frame waits until the output has sent the last beat of the previous frame (specification, section 8), so the gain stage's single set of gains holds until the last gain beat.
+     - Backpressure run, output held for 4,500 cycles from beat 20 of a frame with a second stream's frame queued, both checked against the model and in order
+   * - RV-12
+     - After a fabric reset, a late acknowledge completes the wrong AHB access. The reset clears a request that the core has already taken, the first transfer after the release raises a new request, and the core's acknowledge of the old access answers it.
+     - Already handled
+     - After a fabric reset the host side waits four cycles and until the core's active level is low before it takes the next memory access, holding that transfer with ``hreadyout`` low, and the staging register holds until then (specification, section 9.2).
+     - Late_ack run, weight and state reads and commits cut short by a one-cycle ``hresetn`` at every offset of their wait, each followed by an access to another address in the first cycle after the release
+   * - RV-13
+     - Weights can be reloaded while the core finishes a frame. ``run`` reads 0 after a fabric reset, but the frame in progress goes on, so a reload mixes old and new weights in one frame and can store a wrong GRU state.
+     - Fixed
+     - Row commits and state writes get ERROR while a frame is processed, no frame starts while a write is served, and STATUS.active shows a frame in process (interface, sections 3.2 and 4).
+     - Weight_reload run, commits refused during a frame and after a fabric reset in the GRU sweeps, STATUS.active polled, rows read back and frames checked against the model

@@ -121,8 +121,10 @@ register holds. A read returns the addressed 32 bits of the row or word read fro
 ``hclk`` cycles.
 
 Staging writes wait only after a fabric reset or after an access cut short by a core reset. The interface then
-waits four ``hclk`` cycles and until the core side is idle before it accepts the next memory access. This holds
-the first transfer after ``hresetn`` rises when it is a memory access. A register access is never held.
+waits until four ``hclk`` cycles have passed since the reset or the cut and the core side of the access handshake
+is idle (acknowledge and active level low, as seen through their synchronizers) before it accepts the next memory
+access. This holds the first transfer after ``hresetn`` rises when it is a memory access, for up to about twelve
+``hclk`` cycles. A register access is never held, and a refused commit (section 3.2) holds nothing.
 
 3.2 Outcomes on shared resources
 --------------------------------

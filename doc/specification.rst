@@ -292,9 +292,9 @@ keeps a credit count of free tap entries, ``2 * LANES + 16`` after reset, takes 
 gets 10 back for every bin that the deep filter finishes.
 
 The shift of each layer is sampled at the start of its first sweep. The frame counter of the stream is sampled at
-frame start for the GRU state and at the first head sweep for the deep filter. The tap buffer holds the taps of
-two sweeps. Output back-pressure therefore holds the MAC array between sweeps, never in one, and frames of other
-streams wait in their slots.
+frame start for the GRU state and at the first head sweep for the deep filter. The tap buffer holds more than the
+taps of two sweeps. Output back-pressure therefore holds the MAC array between sweeps, never in one. A frame queued
+behind a stalled output runs its dense layer and GRU and then waits before its first head sweep.
 
 Each stream has one slot, freed by its last output beat. The sustained workload sends the four streams in rotation.
 The latency from a stream's last input beat to its last output beat is at most 2,400 cycles at 32 lanes (2,900 at
@@ -337,8 +337,8 @@ acknowledge and state flops of a handshake. The data that a request or acknowled
 data, read-return data) has no reset and holds until the handshake closes.
 
 A fabric reset can cut a memory access short while the core still serves it. The host side then waits four ``hclk``
-cycles and until the core's active level, seen through its synchronizer, is low before it takes the next memory
-access, holding that transfer with ``hreadyout`` low. The old access therefore completes with the staging register
+cycles and until the core side of the access handshake (its acknowledge and its active level, seen through their
+synchronizers) is idle before it takes the next memory access, holding that transfer with ``hreadyout`` low. The old access therefore completes with the staging register
 unchanged, and its acknowledge never answers a newer request. The core side refuses a row commit or a state write
 while a frame is processed (from its start to its last output beat), answering with a refusal flag that the host
 turns into ERROR, and the sequencer starts no frame while a write is seen or served. No frame therefore mixes old
