@@ -151,8 +151,12 @@ signoff:
 	test $$failed -eq 0
 
 # The configuration's flow folder is build/flow; another FLOW_WORK is passed on.
+# A checkout without runs/signoff.csv records the run's figures, to be committed;
+# later runs are held to them. SIGNOFF_FLAGS=--record renews them.
+SIGNOFF_FLAGS ?= $(if $(wildcard $(PROJECT_ROOT)/runs/signoff.csv),,--record)
+
 signoff-run:
-	$(SIGNOFF) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) -D flow=$(FLOW_WORK) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 # -----------------------------------------------------------------------------
 # Model, vectors and own simulations
