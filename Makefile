@@ -73,9 +73,12 @@ place-timing: place
 # Floorplan and scan targets, on the global or the detailed placement
 CHECK_ODB ?= 3_place.odb
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-final
 check-floorplan:
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_ODB=$(CHECK_ODB)
+
+check-final:
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_final) CHECK_ODB=6_final.odb
 
 .PHONY: layout-image
 layout-image: place
@@ -137,7 +140,7 @@ handoff: finish
 # From a clean flow folder to GDS, then the sign-off command and the own
 # checks and the hand-off views. Every step runs, and the last line counts
 # the failures.
-SIGNOFF_STEPS := signoff-run check-floorplan xsim own-checks handoff
+SIGNOFF_STEPS := signoff-run check-final xsim own-checks handoff
 
 .PHONY: signoff signoff-run
 signoff:

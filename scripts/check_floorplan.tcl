@@ -297,8 +297,29 @@ if {$pin_faults == 0} {
 # -----------------------------------------------------------------------------
 
 # Signals stay on M1 to M7. Supply straps lie on M1 and M2 (followpins) and
-# on M8 and M9. Other layers carry only the pads of via stacks.
+# on M9 everywhere, and on M5 to M8 only over an SRAM and its 2 um halo.
+# Other layers carry only the pads of via stacks.
 set layer_faults 0
+set sram_reach   [ord::microns_to_dbu 2.0]
+set ::sram_boxes {}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::sram_boxes [list [expr {[$box xMin] - $sram_reach}] [expr {[$box yMin] - $sram_reach}] \
+      [expr {[$box xMax] + $sram_reach}] [expr {[$box yMax] + $sram_reach}]]
+  }
+}
+
+proc over_sram {box} {
+  foreach sram $::sram_boxes {
+    lassign $sram lx ly ux uy
+    if {[$box xMin] >= $lx && [$box yMin] >= $ly && [$box xMax] <= $ux && [$box yMax] <= $uy} {
+      return 1
+    }
+  }
+  return 0
+}
 
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   fault "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not M7"
@@ -317,8 +338,8 @@ foreach net [$block getNets] {
       }
       set layer [[$box getTechLayer] getName]
       set length [expr {max([$box getDX], [$box getDY])}]
-      if {!$supply || ($layer ni {M1 M2 M8 M9} && $length > $longest_pad)} {
-        fault "[$net getName] has a [um $length] um special wire on $layer"
+      if {!$supply || ($length > $longest_pad && !($layer in {M1 M2 M9} || ($layer in {M5 M6 M7 M8} && [over_sram $box])))} {
+        fault "[$net getName] has a [um $length] um special wire on $layer at [um [$box xMin]] [um [$box yMin]]"
         incr layer_faults
       }
     }
@@ -336,7 +357,7 @@ foreach net [$block getNets] {
 }
 
 if {$layer_faults == 0} {
-  pass "signals on M1 to M7, straps on M1, M2, M8 and M9"
+  pass "signals on M1 to M7, straps on M1, M2 and M9, and on M5 to M8 over the SRAMs"
 }
 
 # -----------------------------------------------------------------------------
