@@ -79,6 +79,11 @@ set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tu
 
 set_input_delay  {*}$core_outside -max 2000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
+
+# The synchronizer's two stages still take core_rst_n on their clear pins, but
+# test mode selects the port in place of their output, so their removal has
+# no effect. Recovery stays checked.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset.stage*_q*/RESETN}]
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
