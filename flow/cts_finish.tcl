@@ -59,9 +59,12 @@ if {[llength $leaves] == 0} {
 # SRAM clock buffers
 # -----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# input of the nearest leaf buffer, so it is clocked with the registers
-# around it. The pin alone would add 25 fF to the leaf net.
+# Each SRAM gets a buffer of its own, driven from the input of the nearest
+# leaf buffer, so it is clocked with the registers around it. The pin alone
+# would add 25 fF to the leaf net. The buffer stands beside that leaf and
+# drives the wire to the pin: placed at the pin, it left the wire on the
+# tree net, and the frame buffer, 75 um from its leaf, was clocked 88 ps
+# after the flops that launch its write data (R07 before this change).
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -96,7 +99,8 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  lassign [center [$nearest getBBox]] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   incr hung
 

@@ -33,89 +33,156 @@ gds   = "$flow/results/asap7/jaleo_nr/$variant/6_final.gds"
 # bump-sources from the built grid.
 [power]
 sources.VDD = [
-  ["M9", 25.680, 26.080],
-  ["M9", 79.680, 26.080],
-  ["M9", 68.880, 26.080],
-  ["M9", 133.680, 26.080],
-  ["M9", 122.880, 26.080],
-  ["M9", 176.880, 26.080],
-  ["M9", 230.880, 26.080],
-  ["M9", 220.080, 26.080],
-  ["M9", 274.080, 26.080],
-  ["M9", 25.680, 76.080],
-  ["M9", 79.680, 76.080],
-  ["M9", 68.880, 76.080],
-  ["M9", 133.680, 76.080],
-  ["M9", 122.880, 76.080],
-  ["M9", 176.880, 76.080],
-  ["M9", 230.880, 76.080],
-  ["M9", 220.080, 76.080],
-  ["M9", 274.080, 76.080],
-  ["M9", 25.680, 126.080],
-  ["M9", 79.680, 126.080],
-  ["M9", 68.880, 126.080],
-  ["M9", 133.680, 126.080],
-  ["M9", 122.880, 126.080],
-  ["M9", 176.880, 126.080],
-  ["M9", 230.880, 126.080],
-  ["M9", 220.080, 126.080],
-  ["M9", 274.080, 126.080],
-  ["M9", 25.680, 176.080],
-  ["M9", 79.680, 176.080],
-  ["M9", 68.880, 176.080],
-  ["M9", 133.680, 176.080],
-  ["M9", 122.880, 176.080],
-  ["M9", 176.880, 176.080],
-  ["M9", 230.880, 176.080],
-  ["M9", 220.080, 176.080],
-  ["M9", 274.080, 176.080]
+  ["M9", 30.080, 26.080],
+  ["M9", 24.480, 26.080],
+  ["M9", 18.880, 26.080],
+  ["M9", 80.480, 26.080],
+  ["M9", 74.880, 26.080],
+  ["M9", 69.280, 26.080],
+  ["M9", 130.880, 26.080],
+  ["M9", 125.280, 26.080],
+  ["M9", 119.680, 26.080],
+  ["M9", 181.280, 26.080],
+  ["M9", 175.680, 26.080],
+  ["M9", 170.080, 26.080],
+  ["M9", 231.680, 26.080],
+  ["M9", 226.080, 26.080],
+  ["M9", 220.480, 26.080],
+  ["M9", 276.480, 26.080],
+  ["M9", 270.880, 26.080],
+  ["M9", 30.080, 76.080],
+  ["M9", 24.480, 76.080],
+  ["M9", 18.880, 76.080],
+  ["M9", 80.480, 76.080],
+  ["M9", 74.880, 76.080],
+  ["M9", 69.280, 76.080],
+  ["M9", 130.880, 76.080],
+  ["M9", 125.280, 76.080],
+  ["M9", 119.680, 76.080],
+  ["M9", 181.280, 76.080],
+  ["M9", 175.680, 76.080],
+  ["M9", 170.080, 76.080],
+  ["M9", 231.680, 76.080],
+  ["M9", 226.080, 76.080],
+  ["M9", 220.480, 76.080],
+  ["M9", 276.480, 76.080],
+  ["M9", 270.880, 76.080],
+  ["M9", 30.080, 126.080],
+  ["M9", 24.480, 126.080],
+  ["M9", 18.880, 126.080],
+  ["M9", 80.480, 126.080],
+  ["M9", 74.880, 126.080],
+  ["M9", 69.280, 126.080],
+  ["M9", 130.880, 126.080],
+  ["M9", 125.280, 126.080],
+  ["M9", 119.680, 126.080],
+  ["M9", 181.280, 126.080],
+  ["M9", 175.680, 126.080],
+  ["M9", 170.080, 126.080],
+  ["M9", 231.680, 126.080],
+  ["M9", 226.080, 126.080],
+  ["M9", 220.480, 126.080],
+  ["M9", 276.480, 126.080],
+  ["M9", 270.880, 126.080],
+  ["M9", 30.080, 176.080],
+  ["M9", 24.480, 176.080],
+  ["M9", 18.880, 176.080],
+  ["M9", 80.480, 176.080],
+  ["M9", 74.880, 176.080],
+  ["M9", 69.280, 176.080],
+  ["M9", 130.880, 176.080],
+  ["M9", 125.280, 176.080],
+  ["M9", 119.680, 176.080],
+  ["M9", 181.280, 176.080],
+  ["M9", 175.680, 176.080],
+  ["M9", 170.080, 176.080],
+  ["M9", 231.680, 176.080],
+  ["M9", 226.080, 176.080],
+  ["M9", 220.480, 176.080],
+  ["M9", 276.480, 176.080],
+  ["M9", 270.880, 176.080]
 ]
 sources.VSS = [
-  ["M9", 6.680, 1.080],
-  ["M9", 49.880, 1.080],
-  ["M9", 103.880, 1.080],
-  ["M9", 93.080, 1.080],
-  ["M9", 157.880, 1.080],
-  ["M9", 147.080, 1.080],
-  ["M9", 201.080, 1.080],
-  ["M9", 255.080, 1.080],
-  ["M9", 244.280, 1.080],
-  ["M9", 6.680, 51.080],
-  ["M9", 49.880, 51.080],
-  ["M9", 103.880, 51.080],
-  ["M9", 93.080, 51.080],
-  ["M9", 157.880, 51.080],
-  ["M9", 147.080, 51.080],
-  ["M9", 201.080, 51.080],
-  ["M9", 255.080, 51.080],
-  ["M9", 244.280, 51.080],
-  ["M9", 6.680, 101.080],
-  ["M9", 49.880, 101.080],
-  ["M9", 103.880, 101.080],
-  ["M9", 93.080, 101.080],
-  ["M9", 157.880, 101.080],
-  ["M9", 147.080, 101.080],
-  ["M9", 201.080, 101.080],
-  ["M9", 255.080, 101.080],
-  ["M9", 244.280, 101.080],
-  ["M9", 6.680, 151.080],
-  ["M9", 49.880, 151.080],
-  ["M9", 103.880, 151.080],
-  ["M9", 93.080, 151.080],
-  ["M9", 157.880, 151.080],
-  ["M9", 147.080, 151.080],
-  ["M9", 201.080, 151.080],
-  ["M9", 255.080, 151.080],
-  ["M9", 244.280, 151.080],
-  ["M9", 6.680, 201.080],
-  ["M9", 49.880, 201.080],
-  ["M9", 103.880, 201.080],
-  ["M9", 93.080, 201.080],
-  ["M9", 157.880, 201.080],
-  ["M9", 147.080, 201.080],
-  ["M9", 201.080, 201.080],
-  ["M9", 255.080, 201.080],
-  ["M9", 244.280, 201.080]
+  ["M9", 4.880, 1.080],
+  ["M9", 55.280, 1.080],
+  ["M9", 49.680, 1.080],
+  ["M9", 44.080, 1.080],
+  ["M9", 105.680, 1.080],
+  ["M9", 100.080, 1.080],
+  ["M9", 94.480, 1.080],
+  ["M9", 156.080, 1.080],
+  ["M9", 150.480, 1.080],
+  ["M9", 144.880, 1.080],
+  ["M9", 206.480, 1.080],
+  ["M9", 200.880, 1.080],
+  ["M9", 195.280, 1.080],
+  ["M9", 256.880, 1.080],
+  ["M9", 251.280, 1.080],
+  ["M9", 245.680, 1.080],
+  ["M9", 4.880, 51.080],
+  ["M9", 55.280, 51.080],
+  ["M9", 49.680, 51.080],
+  ["M9", 44.080, 51.080],
+  ["M9", 105.680, 51.080],
+  ["M9", 100.080, 51.080],
+  ["M9", 94.480, 51.080],
+  ["M9", 156.080, 51.080],
+  ["M9", 150.480, 51.080],
+  ["M9", 144.880, 51.080],
+  ["M9", 206.480, 51.080],
+  ["M9", 200.880, 51.080],
+  ["M9", 195.280, 51.080],
+  ["M9", 256.880, 51.080],
+  ["M9", 251.280, 51.080],
+  ["M9", 245.680, 51.080],
+  ["M9", 4.880, 101.080],
+  ["M9", 55.280, 101.080],
+  ["M9", 49.680, 101.080],
+  ["M9", 44.080, 101.080],
+  ["M9", 105.680, 101.080],
+  ["M9", 100.080, 101.080],
+  ["M9", 94.480, 101.080],
+  ["M9", 156.080, 101.080],
+  ["M9", 150.480, 101.080],
+  ["M9", 144.880, 101.080],
+  ["M9", 206.480, 101.080],
+  ["M9", 200.880, 101.080],
+  ["M9", 195.280, 101.080],
+  ["M9", 256.880, 101.080],
+  ["M9", 251.280, 101.080],
+  ["M9", 245.680, 101.080],
+  ["M9", 4.880, 151.080],
+  ["M9", 55.280, 151.080],
+  ["M9", 49.680, 151.080],
+  ["M9", 44.080, 151.080],
+  ["M9", 105.680, 151.080],
+  ["M9", 100.080, 151.080],
+  ["M9", 94.480, 151.080],
+  ["M9", 156.080, 151.080],
+  ["M9", 150.480, 151.080],
+  ["M9", 144.880, 151.080],
+  ["M9", 206.480, 151.080],
+  ["M9", 200.880, 151.080],
+  ["M9", 195.280, 151.080],
+  ["M9", 256.880, 151.080],
+  ["M9", 251.280, 151.080],
+  ["M9", 245.680, 151.080],
+  ["M9", 4.880, 201.080],
+  ["M9", 55.280, 201.080],
+  ["M9", 49.680, 201.080],
+  ["M9", 44.080, 201.080],
+  ["M9", 105.680, 201.080],
+  ["M9", 100.080, 201.080],
+  ["M9", 94.480, 201.080],
+  ["M9", 156.080, 201.080],
+  ["M9", 150.480, 201.080],
+  ["M9", 144.880, 201.080],
+  ["M9", 206.480, 201.080],
+  ["M9", 200.880, 201.080],
+  ["M9", 195.280, 201.080],
+  ["M9", 256.880, 201.080],
+  ["M9", 251.280, 201.080],
+  ["M9", 245.680, 201.080]
 ]
 
 # -----------------------------------------------------------------------------
