@@ -51,9 +51,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The kit's adder map (FAx1, HAxp5) and the generic ABC pass give slow
 # carry chains, so adders are left to the final ABC mapping at the period.
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nordff
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export POST_SYNTH_TCL         = $(FLOW_DIR)/scan_swap.tcl
+
+# Registers keep their RTL names and bits, so that sign-off pairs every one
+# with the RTL: small register arrays stay flops rather than memories, no
+# register moves into a ROM's read port (-nordff), and parallel pipelines
+# with the same input are not merged stage by stage (synth_keep.tcl).
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan

@@ -878,7 +878,7 @@ module act_unit
   end
 
   logic               e5_valid_q;
-  logic signed [17:0] e5_difference_q;
+  logic signed [16:0] e5_difference_q;
   logic        [7:0]  e5_update_q;
   logic signed [15:0] e5_candidate_q;
 
@@ -891,14 +891,14 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e5_difference_q <= 18'(e4_state_q) - 18'(e4_candidate_q);
+    e5_difference_q <= 17'(e4_state_q) - 17'(e4_candidate_q);
     e5_update_q     <= e4_update_q;
     e5_candidate_q  <= e4_candidate_q;
   end
 
   logic               e6_valid_q;
   logic        [15:0] e6_low_q;
-  logic signed [18:0] e6_high_q;
+  logic signed [17:0] e6_high_q;
   logic               e6_negative_q;
   logic signed [15:0] e6_candidate_q;
 
@@ -912,8 +912,8 @@ module act_unit
 
   always_ff @(posedge clk) begin
     e6_low_q       <= e5_update_q * e5_difference_q[7:0];
-    e6_high_q      <= $signed({1'b0, e5_update_q}) * $signed(e5_difference_q[17:8]);
-    e6_negative_q  <= e5_difference_q[17] && e5_update_q != 8'd0;
+    e6_high_q      <= $signed({1'b0, e5_update_q}) * $signed(e5_difference_q[16:8]);
+    e6_negative_q  <= e5_difference_q[16] && e5_update_q != 8'd0;
     e6_candidate_q <= e5_candidate_q;
   end
 
@@ -930,7 +930,7 @@ module act_unit
   end
 
   always_ff @(posedge clk) begin
-    e7_scaled_q    <= e6_high_q + 19'(rounded_low(e6_low_q, e6_negative_q));
+    e7_scaled_q    <= 19'(e6_high_q) + 19'(rounded_low(e6_low_q, e6_negative_q));
     e7_candidate_q <= e6_candidate_q;
   end
 

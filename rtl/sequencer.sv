@@ -600,15 +600,26 @@ module sequencer
 
   clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (event_load),
+    .enable      (event_load || rst),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );
 
+  // The bias walk and the segment starts compare the age with these tags
+  // while the age is idle, so they are reset to a drain of no lanes.
   always_ff @(posedge tag_clk) begin
-    tag_skip_q        <= !sweep_end;
-    tag_split_q       <= split;
-    tag_busy_q        <= busy;
+    if (rst) begin
+      tag_skip_q  <= 1'b1;
+      tag_split_q <= '0;
+      tag_busy_q  <= '0;
+    end else begin
+      tag_skip_q  <= !sweep_end;
+      tag_split_q <= split;
+      tag_busy_q  <= busy;
+    end
+  end
+
+  always_ff @(posedge tag_clk) begin
     tag_shift_q       <= next_shift;
     tag_hidden_q      <= next_hidden;
     tag_position_q[0] <= sweep_task_q[4:0];
