@@ -409,19 +409,24 @@ state words, and h8' into the working area. The GRU sweeps read 0x70 to 0x7F and
 The core is a rectangle 1.3 times as wide as high, sized for 54% utilization. Utilization counts cells, taps and
 macros over the whole core, on the scan netlist before timing repair. The floorplan script measures the netlist and
 derives the outline, then snaps the row count so that the pins of the north-row SRAMs sit on the M4 track grid and
-widens the core to restore the area. The figures of run R03 are given in the following table. The outline is fixed
-at RTL freeze.
+widens the core to restore the area.
+
+The RTL is frozen at commit ba481fe, and the outline with it. The figures of run R09, on the scan netlist of that
+commit, are given in the following table.
 
 =============================  =====================
-Quantity                       Value (run R03)
+Quantity                       Value (run R09)
 =============================  =====================
-Cells of the scan netlist      9,423 um2
-Macros                         23,214 um2
-Taps                           225 um2 (estimate)
-Core                           280.314 x 217.080 um
+Cells of the scan netlist      9,456.4 um2
+Macros                         23,213.8 um2
+Taps                           225.2 um2 (estimate)
+Utilization                    54.00%
+Core                           280.638 x 217.080 um
+Core area                      60,920.9 um2
 Rows                           804
-Aspect                         1.291
-Die                            core + 1.08 um a side
+Aspect                         1.293
+Die                            282.798 x 219.240 um (core + 1.08 um a side)
+Die area                       62,000.6 um2
 =============================  =====================
 
 11.2 Macros
@@ -431,21 +436,21 @@ The fakeram pins lie on one vertical edge on M4, read data lowest. Two banks fac
 carries their merged read data north and the shared write data and controls. A channel holds 512 wires on M3, M5 and
 M7 at 64.2 tracks a micron, of which half are taken as usable beside its cells, so it needs 16 um, plus a row halo of
 2 um on each side. The channels are therefore 20 um wide. The macros are placed by query from the data flow as the
-following table gives (run R03, lower left and upper right corners in um).
+following table gives (run R09, lower left and upper right corners in um).
 
 ================  ===========  ====================================  ============================================
 Instance          Orient.      Box                                   Role
 ================  ===========  ====================================  ============================================
-g_wbank[0]        R180         55.144 1.080 88.394 85.080            South row, faces channel A
-g_wbank[1]        MX           108.394 1.080 141.644 85.080          South row, faces channel A
-g_wbank[2]        R180         141.644 1.080 174.894 85.080          South row, faces channel B
-g_wbank[3]        MX           194.894 1.080 228.144 85.080          South row, faces channel B
-g_wbank[4]        R180         228.144 1.080 261.394 85.080          South row, faces channel C at the east edge
-g_wbank[5]        MY           194.894 134.160 228.144 218.160       North-east, faces channel D
-g_wbank[6]        R0           248.144 134.160 281.394 218.160       North-east, faces channel D
+g_wbank[0]        R180         55.468 1.080 88.718 85.080            South row, faces channel A
+g_wbank[1]        MX           108.718 1.080 141.968 85.080          South row, faces channel A
+g_wbank[2]        R180         141.968 1.080 175.218 85.080          South row, faces channel B
+g_wbank[3]        MX           195.218 1.080 228.468 85.080          South row, faces channel B
+g_wbank[4]        R180         228.468 1.080 261.718 85.080          South row, faces channel C at the east edge
+g_wbank[5]        MY           195.218 134.160 228.468 218.160       North-east, faces channel D
+g_wbank[6]        R0           248.468 134.160 281.718 218.160       North-east, faces channel D
 u_frame_buf       R180         1.080 1.080 17.800 85.080             South-west corner, beside the stream ports
 u_history         MY           1.080 85.104 34.330 131.904           West, above the frame buffer
-u_state_mem       MY           75.501 99.504 92.221 141.504          Centre-west, one channel west of the keep-out
+u_state_mem       MY           75.647 99.504 92.367 141.504          Centre-west, one channel west of the keep-out
 ================  ===========  ====================================  ============================================
 
 The MAC corridor lies between the south row and the north-east pair, east of the keep-out. The sequencer and the
@@ -454,8 +459,8 @@ activation unit sit around the keep-out, and the stream stages in the west.
 11.3 Keep-out and pins
 ----------------------
 
-The monitor keep-out is a 30 x 30 um square centred at 45% of the core width and 55% of its height (112.221 105.474
-142.221 135.474 in run R03). It holds a hard placement blockage and routing blockages on M1 to M4, and the rows are
+The monitor keep-out is a 30 x 30 um square centred at 45% of the core width and 55% of its height (112.367 105.474
+142.367 135.474 in run R09). It holds a hard placement blockage and routing blockages on M1 to M4, and the rows are
 cut 2 um around it. Signals may cross it on M5 to M7.
 
 The pins are placed by edge and layer as the following table gives.
@@ -472,21 +477,24 @@ Ports                                    Edge    Layer  Place
 ``scan_in``, ``scan_out``                South   M5     Spread over the three southern gaps
 =======================================  ======  =====  ===================================================
 
-Signals route on M1 to M7 and power on M8 and M9.
+Signals route on M1 to M7. Power takes a tenth of M7 and all of M8 and M9.
 
 11.4 Power grid
 ---------------
 
-The grid has the M1 and M2 followpins of the rows, M9 straps over the whole block and M8 straps over the SRAMs only.
-M8 over the rows would run parallel to the rails and cut their via stacks to M9. Via stacks join the rails and the
-SRAMs' M4 supply stripes to M9. The M9 straps are 1.6 um wide with 1.0 um between VDD and VSS, at a pitch of 10.8 um for
-each pair, so that every SRAM of 16.72 um has a strap of each net over it.
+The grid has the M1 and M2 followpins of the rows and a mesh of M7, M8 and M9 straps over the whole block. The rails
+reach M7 straps of 0.544 um, at 10.8 um for each pair, through two-cut via stacks. M8 straps spread the current across
+the die and M9 straps take it from the bumps, both 2 um wide with 0.8 um between VDD and VSS, at 5.6 um for each pair.
+Over each SRAM, M5, M6 and M7 stripes collect the macro's M4 supply stripes and join the M8 straps. With M9 straps
+alone only the straps under a bump carried current, and a mesh of narrow straps still read 6% of drop at the frame
+buffer (run R07).
 
 The workload draws about 150 mA at 0.7 V, of which the stated SRAM power (6 mW for each 256 x 256 macro and 2 mW for
 each other) is 48 mW and the SRAMs' own Liberty power about 32 mW. The limit of 3% a rail allows 21 mV, or 0.14 ohm
 from the feed points to the worst cell. The grid is fed at the SoC's bumps over the block, which stand on a 50 um grid
 for each rail with VSS offset by half a pitch in both directions. A bump's 16 um pad lands on every M9 strap of its
-net under it, and each such strap is fed at the bump's centre.
+net under it, and each such strap is fed at the bump's centre, or where the pad passes the core's edge, at the middle
+of the overlap.
 
 12. Timing plan
 ===============
@@ -526,8 +534,8 @@ mode.
 14. Size
 ========
 
-The plan estimated 50,000 cells with 7,000 flops. Synthesis at 24 lanes gives 65,249 cells with 10,582 flops and
-9,423 um2 of cells (run R03), and the planned size is corrected to these figures. The multiplies of the stream side
+The plan estimated 50,000 cells with 7,000 flops. Synthesis of the frozen RTL at 24 lanes gives 65,443 cells with
+10,647 flops and 9,456 um2 of cells (run R09), and the planned size is corrected to these figures. The multiplies of the stream side
 (28 partial products of 8 x 8 bits) take 24,000 cells, and a lane takes about 830 cells and 114 um2. The cells are
 12.3% SLVT after placement (limit 28%).
 

@@ -23,12 +23,14 @@ The checks and their state are given in the following table.
        cycles per layer, packed-image results equal the direct computation)
      - Passes, in CI
    * - Testbench on RTL (``signoff`` bench)
-     - Seven runs: workload with the FIGURE lines, core reset, fabric reset, back-pressure, stream restart, framing
-       errors, read-back
-     - Passes at 24 lanes, in CI. Passed at every LANES from 24 to 32 (run R04)
+     - Nine runs: workload with the FIGURE lines, core reset, fabric reset, back-pressure with a 4,500-cycle output
+       stall behind which a second frame waits, stream restart, framing errors, read-back, accesses cut short by a
+       fabric reset (late_ack), and writes refused while a frame is processed (weight_reload)
+     - Passes at 24 lanes, in CI (21 s of simulation). The first seven runs passed at every LANES from 24 to 32 (run
+       R04)
    * - Coverage and mutants (``signoff``)
      - 90% of lines and branches, 30 mutants over all modules and 20 in control logic
-     - Pass, in CI (29 of 30 and 19 of 20 caught)
+     - Pass, in CI. Lines 100% (1,665), branches 99.5% (604 of 607), mutants 29 of 30 and 19 of 20 caught
    * - Four-state reset simulation (``make xsim``)
      - No control output unknown after each reset, register reset values in the first AHB cycle after ``hresetn``
      - Passes, in CI
@@ -57,7 +59,8 @@ The checks and their state are given in the following table.
 ============
 
 Two mutants survive the testbench. Both change nothing at the ports, so no test can catch them. The reasoning below
-was checked by probes in a scratch copy of the RTL over all seven runs.
+was checked by probes in a scratch copy of the RTL over the seven runs of that time, and both mutants survive the
+nine runs of today.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +100,10 @@ today.
 - The testbench does not check scan mode, the exact latency of the crossings, an event in the cycle of a clearing
   write, or output data while ``m_axis_tvalid`` is low.
 - Lane counts 25 to 27 and 29 to 31 were tested only with weight images that are not committed.
-- ``u_sequencer.bus_host_channel_q`` samples the host row every cycle with no enable. It is used only while the
-  synchronized request's read is in flight, so the crossing is listed with the scheme ``other``. An enable from the
-  host pick would make it a qualified crossing that the command can check.
+- A row commit or state write refused while a frame is processed is answered ERROR and must be repeated by
+  firmware. STATUS.active lags the core by up to three ``hclk`` cycles, so a write issued just after it reads 0 can
+  still meet the start of a queued frame if ``run`` is 1. Firmware clears ``run`` first.
+- A fabric reset returns SHIFT to its reset value, so the layers of the frame in progress that start after it use
+  that value unless firmware writes SHIFT again at once (the weight_reload run does so within 500 cycles).
 - The frame buffer's clock lands 171 ps after the flops that launch its write data (run R05), which costs 14 hold
   buffers a write bit.
