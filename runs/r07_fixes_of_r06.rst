@@ -52,3 +52,15 @@ every shape stayed connected and the drop fell to 6.06% (42.4 mV at the frame bu
 B). M8 and M9 carry no signal, so their straps went to the widest that the kit allows (2 um, PDN-0107 refuses more)
 at 5.6 um. The floorplan database of each grid, streamed by the flow's merge with unplaced cells removed, passed
 ``signoff run --only drc`` on 128 windows.
+
+The same probe with the widened M8 and M9 straps read as follows, and the grid of R09 is this one.
+
+::
+
+   PASS  ir           2 of 2 items passed, 996 s
+           note: static, with ideal supplies: VDD at the 68 points of power.sources; VSS at the 80 points of power.sources
+   Percentage drop  : 2.52 %    (VDD)
+   Percentage drop  : 2.04 %    (VSS)
+
+Its floorplan database passed ``signoff run --only drc`` on 128 windows as well. A run R08 with this grid was stopped
+in placement when synthesis settings and two RTL lines were found for the ``rtl`` check (record R09).
