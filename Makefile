@@ -117,12 +117,18 @@ BUMP_ODB ?= 6_final.odb
 bump-sources:
 	$(call ORFS_RUN,flow/bump_sources.tcl,bump_sources) BUMP_ODB=$(BUMP_ODB)
 
-FINAL   := $(FLOW_WORK)/results/asap7/jaleo_nr/base
+# FINAL_VARIANT=eco takes the views from the ECO's results.
+FINAL_VARIANT ?= base
+FINAL   := $(FLOW_WORK)/results/asap7/jaleo_nr/$(FINAL_VARIANT)
 HANDOFF := $(BUILD)/handoff
-VIEW    = $(call ORFS_RUN,flow/handoff_views.tcl,handoff_$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(1)
+VIEW    = $(call ORFS_RUN,flow/handoff_views.tcl,handoff_$(1)) FLOW_VARIANT=$(FINAL_VARIANT) \
+            HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(1)
 
+# The views are written from the final results as they stand, so that a
+# changed script or setting never starts the flow again here.
 .PHONY: handoff
-handoff: finish
+handoff:
+	test -f $(FINAL)/6_final.odb -a -f $(FINAL)/6_final.gds -a -f $(FINAL)/6_final.spef
 	mkdir -p $(HANDOFF)
 	cp $(FINAL)/6_final.gds $(HANDOFF)/jaleo_nr.gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/jaleo_nr.v
@@ -132,6 +138,30 @@ handoff: finish
 	$(call VIEW,lib) CORNERS=fast
 	$(call VIEW,sdc) HANDOFF_MODE=func
 	$(call VIEW,sdc) HANDOFF_MODE=shift
+
+# -----------------------------------------------------------------------------
+# ECO on the routed block
+# -----------------------------------------------------------------------------
+
+# Timing repair on the base variant's final database with sign-off's
+# parasitics, in a variant of its own, then the flow's fill, final report
+# and GDS. make signoff-run SIGNOFF_VARIANT=eco judges it.
+ECO_FROM        := $(FLOW_WORK)/results/asap7/jaleo_nr/base
+ECO_RESULTS     := $(FLOW_WORK)/results/asap7/jaleo_nr/eco
+ECO_SPEF_DIR    ?= $(BUILD)/signoff/full/parasitics
+ECO_HOLD_MARGIN ?= 10
+ECO              = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_FROM)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/3_scan_chains.txt $(ECO_RESULTS)/
+	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # -----------------------------------------------------------------------------
 # Full sign-off run
@@ -158,8 +188,10 @@ signoff:
 # later runs are held to them. SIGNOFF_FLAGS=--record renews them.
 SIGNOFF_FLAGS ?= $(if $(wildcard $(PROJECT_ROOT)/runs/signoff.csv),,--record)
 
+SIGNOFF_VARIANT ?= base
+
 signoff-run:
-	$(SIGNOFF) -D flow=$(FLOW_WORK) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 # -----------------------------------------------------------------------------
 # Model, vectors and own simulations

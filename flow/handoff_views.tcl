@@ -39,7 +39,7 @@ if {$view eq "lib"} {
   set_drive 0 [all_inputs]
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  write_timing_model -corner $corner -library_name jaleo_nr_$corner $folder/jaleo_nr_$corner.lib
+  write_timing_model -scene $corner -library_name jaleo_nr_$corner -cell_name jaleo_nr $folder/jaleo_nr_$corner.lib
 }
 
 # -----------------------------------------------------------------------------
