@@ -80,9 +80,13 @@ check-floorplan:
 check-final:
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_final) CHECK_ODB=6_final.odb
 
-.PHONY: layout-image
+.PHONY: layout-image layout-image-final
 layout-image: place
-	$(call ORFS_RUN,flow/layout_image.tcl,layout_image) IMAGE_FILE=$(BUILD)/jaleo_nr_placed.png
+	$(call ORFS_RUN,flow/layout_image.tcl,layout_image) IMAGE_ODB=3_place.odb IMAGE_FILE=$(BUILD)/jaleo_nr_placed.png
+
+layout-image-final:
+	$(call ORFS_RUN,flow/layout_image.tcl,layout_image_final) FLOW_VARIANT=$(FINAL_VARIANT) \
+	  IMAGE_ODB=6_final.odb IMAGE_FILE=$(BUILD)/jaleo_nr_final.png
 
 # CI: the flow through global placement in a variant of its own, then the
 # constraint, macro, supply, floorplan and scan checks. Its placement is not

@@ -1,11 +1,13 @@
 # =============================================================================
 # layout_image.tcl
-# Picture of the placed design
+# Picture of the placed or routed design
 # =============================================================================
 
 # Run through the flow's environment: make layout-image IMAGE_FILE=...
+# IMAGE_ODB names the database, the placement by default. The M8 and M9
+# straps cover most of the die and are left out of the picture.
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(IMAGE_ODB)
 
 # The display controls exist only in the GUI, so the view is set and saved
 # by a script that the GUI runs, off screen.
