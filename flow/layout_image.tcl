@@ -17,6 +17,8 @@ gui::show {
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
