@@ -15,8 +15,8 @@ The block is flat, with no hierarchy to time across. Its views and figures are g
 Item                   Value
 =====================  ===============================================================================
 Top cell               ``jaleo_nr``
-Core                   280.314 x 217.080 um (run R03), die 1.08 um larger on every side
-Routing layers         Signals on M1 to M7, power on M8 and M9
+Core                   280.638 x 217.080 um (run R09), die 1.08 um larger on every side
+Routing layers         Signals on M1 to M7, power straps on a tenth of M7 and on M8 and M9
 Pins                   Streams on the west edge (M4), AHB-Lite and ``irq`` on the north edge (M5),
                        clocks, resets and scan on the south edge (M5)
 Keep-out               30 x 30 um for the SoC's process and thermal monitor, no cells and no M1 to M4
@@ -51,9 +51,10 @@ Scan shift mode, every port            2.0 ns      2.0 ns       both clocks at 2
 4. Power
 ========
 
-The block draws about 150 mA from 0.7 V in the sustained workload, with the stated SRAM power. Its grid has M9 straps
-of 1.6 um at a 10.8 um pitch for each VDD and VSS pair and expects the SoC's bumps over it on a 50 um grid for each rail,
-VSS offset by half a pitch in both directions. The static drop inside the block is held to 3% of the supply at those
+The block draws about 150 mA from 0.7 V in the sustained workload, with the stated SRAM power. Its grid is a mesh of
+M7, M8 and M9 straps, with M9 straps of 2 um at a 5.6 um pitch for each VDD and VSS pair, and expects the SoC's bumps
+over it on a 50 um grid for each rail, VSS offset by half a pitch in both directions, anchored at the core's lower
+left corner. Bumps whose pads reach over the core's edge feed the straps under them. The static drop inside the block is held to 3% of the supply at those
 feed points, and the SoC's own drop adds to it.
 
 5. Operation
@@ -62,8 +63,10 @@ feed points, and the SoC's own drop adds to it.
 After both resets, software loads the weight image (1,748 rows of eight words, word 7 of a row last), writes SHIFT
 and IRQ_ENABLE, and sets CTRL.run. The DSP then sends frames of any stream at any time. Each frame returns on the
 output stream in arrival order, and IRQ_STATUS.frame_done marks each one. A new call on a stream is started by
-CTRL.restart of that stream, which clears its history and GRU state once its slot is empty. Weights and SHIFT should
-be changed only with CTRL.run at 0 and STATUS.busy at 0.
+CTRL.restart of that stream, which clears its history and GRU state once its slot is empty. To load new weights,
+software clears CTRL.run and waits for STATUS.active to read 0. Queued frames may stay in their slots meanwhile.
+Row commits and state writes made while a frame is processed are answered ERROR and must be repeated. SHIFT should
+be changed only with STATUS.active at 0.
 
 6. Test
 =======
