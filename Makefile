@@ -84,6 +84,13 @@ check-final:
 layout-image: place
 	$(call ORFS_RUN,flow/layout_image.tcl,layout_image) IMAGE_ODB=3_place.odb IMAGE_FILE=$(BUILD)/jaleo_nr_placed.png
 
+# The routing picture of the flow's final report, scaled for the README
+FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/jaleo_nr/$(FINAL_VARIANT)
+
+.PHONY: doc-image
+doc-image:
+	convert $(FINAL_REPORTS)/final_routing.webp.png -resize 900x900 $(PROJECT_ROOT)/doc/images/jaleo_nr_routed.png
+
 layout-image-final:
 	$(call ORFS_RUN,flow/layout_image.tcl,layout_image_final) FLOW_VARIANT=$(FINAL_VARIANT) \
 	  IMAGE_ODB=6_final.odb IMAGE_FILE=$(BUILD)/jaleo_nr_final.png
