@@ -89,7 +89,7 @@ FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/jaleo_nr/$(FINAL_VARIANT)
 
 .PHONY: doc-image
 doc-image:
-	convert $(FINAL_REPORTS)/final_routing.webp.png -resize 900x900 $(PROJECT_ROOT)/doc/images/jaleo_nr_routed.png
+	convert $(FINAL_REPORTS)/final_routing.webp.png -resize 800x800 -colors 64 $(PROJECT_ROOT)/doc/images/jaleo_nr_routed.png
 
 layout-image-final:
 	$(call ORFS_RUN,flow/layout_image.tcl,layout_image_final) FLOW_VARIANT=$(FINAL_VARIANT) \
