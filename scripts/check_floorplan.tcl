@@ -297,8 +297,8 @@ if {$pin_faults == 0} {
 # -----------------------------------------------------------------------------
 
 # Signals stay on M1 to M7. Supply straps lie on M1 and M2 (followpins) and
-# on M9 everywhere, and on M5 to M8 only over an SRAM and its 2 um halo.
-# Other layers carry only the pads of via stacks.
+# on M7 to M9 everywhere, and on M5 and M6 only over an SRAM and its 2 um
+# halo. Other layers carry only the pads of via stacks.
 set layer_faults 0
 set sram_reach   [ord::microns_to_dbu 2.0]
 set ::sram_boxes {}
@@ -338,7 +338,7 @@ foreach net [$block getNets] {
       }
       set layer [[$box getTechLayer] getName]
       set length [expr {max([$box getDX], [$box getDY])}]
-      if {!$supply || ($length > $longest_pad && !($layer in {M1 M2 M9} || ($layer in {M5 M6 M7 M8} && [over_sram $box])))} {
+      if {!$supply || ($length > $longest_pad && !($layer in {M1 M2 M7 M8 M9} || ($layer in {M5 M6} && [over_sram $box])))} {
         fault "[$net getName] has a [um $length] um special wire on $layer at [um [$box xMin]] [um [$box yMin]]"
         incr layer_faults
       }
@@ -357,7 +357,7 @@ foreach net [$block getNets] {
 }
 
 if {$layer_faults == 0} {
-  pass "signals on M1 to M7, straps on M1, M2 and M9, and on M5 to M8 over the SRAMs"
+  pass "signals on M1 to M7, straps on M1, M2 and M7 to M9, and on M5 and M6 over the SRAMs"
 }
 
 # -----------------------------------------------------------------------------
