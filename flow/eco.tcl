@@ -4,8 +4,8 @@
 # =============================================================================
 
 # Run through the flow's environment in a variant of its own: make eco.
-# It starts from the base variant's final database, repairs hold and setup
-# at both corners with sign-off's parasitics, reroutes the nets whose pins
+# It starts from the base variant's final database, repairs slew, hold and
+# setup at both corners with sign-off's parasitics, reroutes the nets whose pins
 # changed, and writes 5_2_route.odb for the flow's fill and final steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Slew on extracted wires first: in R09, BUFx10 placement buffers with 76
+# loads read 337 ps where the flow's estimate stood within 80% of the limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
