@@ -38,6 +38,24 @@ proc overlaps {box lx ly ux uy} {
   expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}
 }
 
+# Wire segments of a routed net, as layer and box, vias left out
+proc wire_segments {wire} {
+  set segments {}
+  set paths    [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [$piece cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
 set core_lx [$core xMin]
 set core_ly [$core yMin]
 set core_ux [$core xMax]
@@ -178,14 +196,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      set box   [odb::Rect]
-      $shape getBox $box
-      if {[$layer getRoutingLevel] <= 4 && [overlaps $box $keepout_lx $keepout_ly $keepout_ux $keepout_uy]} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer lx ly ux uy
+      if {[$layer getRoutingLevel] <= 4 && $lx < $keepout_ux && $ux > $keepout_lx && $ly < $keepout_uy && $uy > $keepout_ly} {
         fault "[$net getName] has a [$layer getName] wire inside the keep-out"
         incr intruders
       }
@@ -347,9 +360,10 @@ foreach net [$block getNets] {
 
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        fault "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments $wire] {
+      set layer [lindex $segment 0]
+      if {[$layer getRoutingLevel] > 7} {
+        fault "[$net getName] is routed on [$layer getName]"
         incr layer_faults
       }
     }
