@@ -43,17 +43,21 @@ The checks and their state are given in the following table.
      - In CI
    * - Scan shift simulation through every chain (``make scan-sim``)
      - Each chain shifts a pattern from ``scan_in`` to ``scan_out`` in the shift mode
-     - Passes on the 28 chains of run R05 (210 to 391 flops, 10,581 flops) in 39 s. It checks each chain's length and
+     - Passes on the 28 chains of run R09 (210 to 395 flops, 10,641 flops) in 47 s. It checks each chain's length and
        inversion, not which flops it holds
    * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay (``make lane-slack``,
        ``vt-mix``, ``clock-skew``)
      - Figures from the routed design and sign-off's parasitics
-     - Run on R05 with the flow's own SPEF, before any sign-off run. Worst lane slack 18.4 ps (lane 9), no lane
-       negative. SLVT 10.9% of 76,330 cells. core_clk skew 135.0 ps slow and 75.7 ps fast, insertion 314 to 449 ps
-       slow. hclk skew 12.1 ps slow
-   * - Whole ``signoff`` run
-     - Every check at both corners and both modes
-     - Not run yet. Run R05 reached GDS at the end of the session
+     - Pass on R09 with sign-off's SPEF. Worst lane slack 19.6 ps (lane 20), no lane negative. SLVT 10.8% of 76,410
+       cells. core_clk skew 145.1 ps slow, insertion 347.5 to 492.6 ps. hclk skew 31.4 ps slow
+   * - Final floorplan check (``make check-final``)
+     - Utilization, keep-out contents, pin edges and layers, macro orientation, strap and routing layers, scan flops
+     - Passes on R09 after a fix to its routed-wire reader. Its strap rule was seen to fail on an M6 strap added in a
+       channel. Its routed-wire rules (keep-out, layers above M7) were not yet seen to fail on a bad routed database
+   * - Whole ``signoff`` run (``make signoff``)
+     - Every check at three corners and both modes
+     - Run on R09: SIGNOFF FAIL with 25 checks passed and slack, clocks and electrical failing, each miss listed in
+       ``signoff/pending`` (run record R09). The figures are recorded in ``runs/signoff.csv``
 
 2. Survivors
 ============
@@ -105,5 +109,6 @@ today.
   still meet the start of a queued frame if ``run`` is 1. Firmware clears ``run`` first.
 - A fabric reset returns SHIFT to its reset value, so the layers of the frame in progress that start after it use
   that value unless firmware writes SHIFT again at once (the weight_reload run does so within 500 cycles).
-- The frame buffer's clock lands 171 ps after the flops that launch its write data (run R05), which costs 14 hold
-  buffers a write bit.
+- The ECO stage stops in the timer (signal 11) while loading the routed R09 with its written SDC, at every thread
+  count tried (10, 6 and 1 threads), so the last misses of R09 have no scripted repair that has run to the end.
+- The Liberty views are written one corner a session, but no view was read back at an integrating level.
