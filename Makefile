@@ -154,9 +154,13 @@ handoff:
 # ECO on the routed block
 # -----------------------------------------------------------------------------
 
-# Timing repair on the base variant's final database with sign-off's
+# Timing repair on the base variant's filled database with sign-off's
 # parasitics, in a variant of its own, then the flow's fill, final report
 # and GDS. make signoff-run SIGNOFF_VARIANT=eco judges it.
+# The session starts from the flow's own SDC with the tree not yet marked built:
+# loaded with the written SDC, whose input delays name reference pins, the
+# timer stopped (signal 11) when eco.tcl read the SDC again (R09).
+FLOW_SDC_FILE   := $(PROJECT_ROOT)/flow/jaleo_nr.sdc
 ECO_FROM        := $(FLOW_WORK)/results/asap7/jaleo_nr/base
 ECO_RESULTS     := $(FLOW_WORK)/results/asap7/jaleo_nr/eco
 ECO_SPEF_DIR    ?= $(BUILD)/signoff/full/parasitics
@@ -166,9 +170,9 @@ ECO              = $(ORFS) FLOW_VARIANT=eco
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_FROM)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(ECO_FROM)/6_1_fill.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_SDC_FILE) $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_FROM)/6_1_fill.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/3_scan_chains.txt $(ECO_RESULTS)/
 	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Run through the flow's environment in a variant of its own: make eco.
-# It starts from the base variant's final database, repairs slew, hold and
+# It starts from the base variant's filled database, repairs slew, hold and
 # setup at both corners with sign-off's parasitics, reroutes the nets whose pins
 # changed, and writes 5_2_route.odb for the flow's fill and final steps.
 
