@@ -109,6 +109,7 @@ today.
   still meet the start of a queued frame if ``run`` is 1. Firmware clears ``run`` first.
 - A fabric reset returns SHIFT to its reset value, so the layers of the frame in progress that start after it use
   that value unless firmware writes SHIFT again at once (the weight_reload run does so within 500 cycles).
-- The ECO stage stops in the timer (signal 11) while loading the routed R09 with its written SDC, at every thread
-  count tried (10, 6 and 1 threads), so the last misses of R09 have no scripted repair that has run to the end.
+- The ECO stage stopped in the timer (signal 11) on R09 while it loaded the written SDC, with 10, 6 and 1 threads.
+  It now loads the flow's own SDC. Until its run on R09 (R10) has been signed off, the last misses of R09 have no
+  scripted repair that has run to the end.
 - The Liberty views are written one corner a session, but no view was read back at an integrating level.

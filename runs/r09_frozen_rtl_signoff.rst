@@ -111,4 +111,7 @@ database and its written SDC, with 10, 6 and 1 timer threads.
    Signal 11 received
     3# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*) in /usr/local/bin/openroad.bin
 
-The misses of R09 therefore stand open.
+The loaded SDC, written by the flow, names reference pins in its input delays, and the timer stopped when the
+script read the flow's SDC again with the tree marked built. The stage now loads the flow's own SDC, as the flow does
+before the tree, and reads it again with the tree built, as after the tree. Its first run on R09 passed this point
+and repaired 500 cells (record R10). The misses of R09 stand open in ``signoff/pending``.
