@@ -110,6 +110,6 @@ today.
 - A fabric reset returns SHIFT to its reset value, so the layers of the frame in progress that start after it use
   that value unless firmware writes SHIFT again at once (the weight_reload run does so within 500 cycles).
 - The ECO stage stopped in the timer (signal 11) on R09 while it loaded the written SDC, with 10, 6 and 1 threads.
-  It now loads the flow's own SDC. Until its run on R09 (R10) has been signed off, the last misses of R09 have no
-  scripted repair that has run to the end.
+  It now loads the flow's own SDC. Its run on R09 (R10) was stopped in its detailed route, and its slew repair found
+  2 nets where sign-off finds 21 pins over, so the last misses of R09 have no scripted repair that has run to the end.
 - The Liberty views are written one corner a session, but no view was read back at an integrating level.

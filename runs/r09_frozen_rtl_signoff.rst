@@ -113,5 +113,5 @@ database and its written SDC, with 10, 6 and 1 timer threads.
 
 The loaded SDC, written by the flow, names reference pins in its input delays, and the timer stopped when the
 script read the flow's SDC again with the tree marked built. The stage now loads the flow's own SDC, as the flow does
-before the tree, and reads it again with the tree built, as after the tree. Its first run on R09 passed this point
-and repaired 500 cells (record R10). The misses of R09 stand open in ``signoff/pending``.
+before the tree, and reads it again with the tree built, as after the tree. Its run on R09 passed this point,
+changed 500 cells and was stopped in its detailed route (record R10). The misses of R09 stand open in ``signoff/pending``.

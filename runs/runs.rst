@@ -16,6 +16,7 @@ R05   b026ef3    GDS                  24     -45.4         -157.4        -0.3   
 R06   b026ef3    Sign-off of R05      24     -45.4         -157.4        -114   n/a       135    60,816 um2
 R07   db95b69    Global route         24     +0.019        0.0           -25.5  n/a       n/a    60,851 um2
 R09   ba481fe    Sign-off             24     +5.2          0.0           -9.6   0         0      60,921 um2
+R10   ba481fe    ECO, stopped         24     +5.2 (start)  0.0           -12.6  n/a       n/a    60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -23,3 +24,4 @@ the detailed router's marker count. R06 is the whole sign-off run on the layout 
 (hold is the worst of hold and removal in both modes), and its DRC count is the deck's markers in rules that stock
 blocks keep. R07 was stopped in global routing, and its figures are the flow's after repair there. R09 is the frozen
 RTL through ``make signoff``, timed by sign-off. Its overflow is global routing's and its DRC count sign-off's.
+R10 is the ECO on R09, stopped in its detailed route, with the start figures of its own session.

@@ -59,7 +59,7 @@ Open: four misses of R09, listed with their figures in `signoff/pending`: hold o
 slew at 21 pins (worst 337 ps against 320 ps), port-register skew (47.0 ps against 44.45 ps) and the slew of one
 clock pin (62.2 ps against 60 ps). The ECO stage (`make eco`) written to mend the first two stopped in the timer while
 loading R09 with the written SDC (record R09, section 4); it now loads the flow's own SDC, and its run on R09 (R10)
-had not been signed off when this was written, so the misses stand. The Liberty views were written one corner a session, but the
+was stopped in its detailed route, so the misses stand. The Liberty views were written one corner a session, but the
 views were not read back at an integrating level. The weaknesses known so far are listed in `doc/verification.rst`.
 
 ## Use
