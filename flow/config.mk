@@ -117,6 +117,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # fakeram inputs ask for 50 ps of hold at every corner.
 export HOLD_SLACK_MARGIN      = 15
 
+# Repair after global route keeps 20 ps of setup for the routed wires. In
+# R15 it stopped at +0.006 ps, and extraction of the routed block read the
+# host read return (u_weight_bus.host_channel_return_q to
+# u_weight_loader.read_pipe_q) 15.7 ps worse than the global-route estimate:
+# -12.6 ps at SS on three ends, where the route's OA211x2 drove 20.7 fF in
+# place of 16.4 fF. 489 ends were under 20 ps at global route there.
+# The floorplan's and the tree's repairs keep 0 ps (floorplan.tcl,
+# cts_finish.tcl), since their estimates are no closer to the routed wires.
+export SETUP_SLACK_MARGIN     = 20
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------

@@ -417,7 +417,11 @@ report_corners "tree"
 # Repair
 # -----------------------------------------------------------------------------
 
+# The setup margin of config.mk is for the repair after global route.
+set route_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $route_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -113,3 +113,11 @@ puts $report [format "%-24s %12.2f %%" "utilization (expected)" $expected]
 close $report
 
 utl::info FLW 111 "core $::env(CORE_AREA), die $::env(DIE_AREA), [format %.2f $expected]% expected"
+
+# -----------------------------------------------------------------------------
+# Repair margin
+# -----------------------------------------------------------------------------
+
+# The floorplan's repair times wireless paths with ideal clocks; the setup
+# margin of config.mk is for the repair after global route.
+set ::env(SETUP_SLACK_MARGIN) 0
