@@ -122,14 +122,3 @@ set_input_delay {*}$core_outside -max 360 $scan_inputs
 set_input_delay {*}$core_outside -min 0   $scan_inputs
 set_input_delay {*}$fabric_outside -max 360 -add_delay $scan_inputs
 set_input_delay {*}$fabric_outside -min 0   -add_delay $scan_inputs
-
-# The hclk budget of a scan input serves the chains of hclk flops. Into the
-# head of a core_clk chain it is no clock crossing: that link has the same
-# port's core_clk budget, which bounds it in setup and hold. The crossing
-# bound above (one core period from the hclk mean arrival) is therefore not
-# applied to it. Left in, it held the scan input links of the core_clk
-# chains 11 to 30 ps from its bound at global route in run R15, and the
-# flow's hold repair, which keeps setup slack, could not add delay there:
-# it stopped (RSZ-0064) with u_weight_bus.bank_select_q[4]/SI at +2.5 ps,
-# which sign-off read at -2.3 ps at the fast corner.
-set_false_path -from [get_clocks hclk] -through $scan_inputs -to [get_clocks core_clk]

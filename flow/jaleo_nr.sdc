@@ -22,6 +22,21 @@ set_input_delay -clock hclk     0 -add_delay $test_inputs
 # is not repaired.
 set_false_path -hold -from $test_inputs
 
+# The hclk budget of a scan input serves the chains of hclk flops. Into the
+# head of a core_clk chain it is no clock crossing: that link has the same
+# port's core_clk budget, which bounds it in setup and hold, so the flow
+# does not apply the crossing bound (one core period from the hclk mean
+# arrival) to it. Applied, it held the scan input links of the core_clk
+# chains 11 to 30 ps from that bound at global route in run R15, and the
+# hold repair, which keeps setup slack, could not add delay there: it
+# stopped (RSZ-0064) with u_weight_bus.bank_select_q[4]/SI at +2.5 ps, which
+# sign-off read at -2.3 ps at the fast corner. Sign-off's functional SDC
+# keeps the bound, which the routed links meet by far (+96.8 ps at SS in
+# R15), because the chains, and with them these paths, come only with the
+# stitching after placement, and the early checks run on the unstitched
+# netlist.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_in*] -to [get_clocks core_clk]
+
 # Fanout bound for repair. On R09 a BUFx10 placement buffer drove 76 loads
 # at 337 ps of slew in sign-off's extraction (limit 320 ps), where placement
 # estimated 165 ps and global routing 248 ps with nearly the same wire
