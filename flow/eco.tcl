@@ -213,10 +213,11 @@ proc swap_round {kind} {
       if {![llength $point_pin] || [get_property $point_pin direction] ne "output"} {
         continue
       }
+      # The launching flop comes last on the way back from the end, and a
+      # slower twin delays its clock-to-output. On R16 it was the only cell
+      # left for hold at g_wbank[4].u_wbank.u_macro/ce_in (-1.1 ps at FF),
+      # whose two hold buffers and inverter were RVT already.
       set cell [get_cells -of_objects $point_pin]
-      if {$kind eq "hold" && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-        continue
-      }
       set from [get_property $cell ref_name]
       set to   [other_vt $from $step]
       if {$to eq ""} {
