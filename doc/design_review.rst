@@ -136,9 +136,9 @@ following table.
      - Sign-off electrical check on R15 with no slew or capacitance pin over. The worst nets, estimated at placement and global route against extracted, in run record R15
    * - RV-17
      - Hold at the chain heads. ``scan_in[10]`` and ``scan_in[8]`` reached the SI pins of two chain heads with -9.6 ps at FF and -4.2 ps at SS in R09, after the flow's hold repair had stopped with RSZ-0064 at -4.9 ps. The port's minimum input delay is 0 from the mean clock arrival, one buffer at the port was the whole path, and the heads were clocked 47 ps after the mean.
-     - Fixed by the ECO stage
-     - The stitcher puts a BUFx2 beside each chain's first flop, after the port's buffer, so the link carries two cells and the wire between them (``flow/scan_stitch.tcl``). The balanced tree brings the heads near the mean arrival. On R15 this left one head, ``scan_in[23]`` into ``u_weight_bus.bank_select_q[4]``, at -2.3 ps at FF on the base variant, where global route had read +2.5 ps on estimated wires, so the main flow alone still ends with that miss. The ECO stage mends it with two threshold-voltage swaps on the head's link (+4.8 ps).
-     - Sign-off slack check on R15's ECO variant, hold in both modes at every corner
+     - Fixed
+     - The stitcher puts a BUFx2 beside each chain's first flop, after the port's buffer (``flow/scan_stitch.tcl``), and the balanced tree brings the heads near the mean arrival. That still left ``scan_in[23]`` into ``u_weight_bus.bank_select_q[4]`` at -2.3 ps at FF on R15's base variant: the repair after global route held it at +2.5 ps for 360 iterations and stopped with RSZ-0064. The cause was read on R15's databases. A scan input has a budget on each clock, and its ``hclk`` budget into a ``core_clk`` chain head fell under the bound of the ``hclk`` to ``core_clk`` crossing, which left those links 11 to 30 ps of setup at SS; the repair keeps setup slack, so it could not add delay there. The flow's SDC sets that combination false, with its reason (``flow/jaleo_nr.sdc``); the links keep their ``core_clk`` budget. In R16 the repair after global route ended with every hold end at +15 ps and no RSZ-0064, and no chain head misses hold at sign-off
+     - Sign-off slack check on R16's base variant (no chain head among the misses; its one miss is an SRAM chip enable, mended by the ECO stage) and on R16's ECO variant, hold in both modes at every corner (+6.4 ps at FF)
    * - RV-18
      - SHIFT crossing declared static but not. The three shift fields crossed from ``hclk`` to ``core_clk`` as a static setting, "changed only while no frame is processed", yet a fabric reset returned them to 8 on an ``hclk`` edge and a firmware write during a frame was taken. With ``hresetn`` pulsed during the GRU sweeps of stream 0, the head layer's sample register caught a changing 5-bit value, and the frame's heads used a mix of old and new bits.
      - Fixed
@@ -151,6 +151,6 @@ following table.
      - h8' order assertion bound to the state memory in every bench run, with the smallest margin printed
    * - RV-20
      - The ECO stage never ran to the end. On R09 it read sign-off's SPEF files of an earlier run, saw hold 15 ps worse than sign-off at the slow corner, and changed 500 cells for 48 hold buffers and 2 slew buffers. Its detailed route then worked over the whole die (2,793 and 1,203 markers, 39.9 GB) and ended on DRT-1231 in its third pass, 75 minutes in.
-     - Fixed
-     - The stage starts from the base variant's routed database before fill and reads its final SPEF at both corners (an extraction in the session rewrote the routed wires of R13 and broke 12,174 nets for the router). It first swaps cells of each failing end's worst path to the next faster or slower threshold voltage, keeping a swap only where the end gains and the other check keeps its margin at both corners. A swap keeps footprint and pins, so no placement or route follows. Only what swaps leave goes on to buffers, locked legalization and the route of the touched nets, with a retry that destroys the wires of a net named by DRT-1231. On R15 the swaps alone (11 cells, 85 s) closed setup (-12.6 to +4.2 ps) and hold (-1.9 to +3.0 ps in the session); fill, final report and GDS took 8 more minutes. The buffering branch was last run on R15 before the swaps came first, where its detailed route stopped on DRT-1231 after 20 minutes; it has not yet run to the end
-     - ``make eco`` in R15, then the whole sign-off run on the variant ``eco`` (run record R15)
+     - Partly fixed
+     - The stage starts from the base variant's routed database before fill and reads its final SPEF at both corners (an extraction in the session rewrote the routed wires of R13 and broke 12,174 nets for the router). It first swaps cells of each failing end's worst path to the next faster or slower threshold voltage, the launching flop last, keeping a swap only where the end gains and the other check keeps its margin at both corners. A swap keeps footprint and pins, so no placement or route follows. Only what swaps leave goes on to buffers, locked legalization and the route of the touched nets. On R15 the swaps alone (11 cells, 85 s) closed setup (-12.6 to +4.2 ps) and hold; on R16 three swaps, two of them flops, closed the one hold miss (-1.1 to +6.5 ps in the session, 103 s), and fill, final report and GDS took 12 more minutes. The buffering branch has not run to its end: on R15 its detailed route stopped on DRT-1231 after 20 minutes, and in R16, reached before flops could be swapped, it stopped at its first command with EST-0104 (``repair_design`` asks for estimated parasitics, and the session holds the SPEF)
+     - ``make eco`` in R15 and R16, then the whole sign-off run on the variant ``eco`` (run records R15 and R16)

@@ -5,7 +5,7 @@ Jaleo-NR integration notes
 Jaleo-NR is delivered to SoC integration as a flat hard block, ``jaleo_nr``, with no hierarchy to time across.
 ``make handoff`` writes its views from the final database of a run. This document gives what the SoC must provide
 and what it can expect at the block's boundary. Ports, registers and outcomes are in the Jaleo-NR interface
-document. Figures marked R15 come from run R15, the release run (Jaleo-NR release notes), whose views ``MANIFEST``
+document. Figures marked R16 come from run R16, the release run (Jaleo-NR release notes), whose views ``MANIFEST``
 names.
 
 1. Views
@@ -51,7 +51,7 @@ line and a nonzero exit. It does not check the following:
 2. Outline and pins
 ===================
 
-The die is 282.798 x 219.240 um and the core 280.638 x 217.080 um, 1.08 um inside it on every side (R15). The
+The die is 282.798 x 219.240 um and the core 280.638 x 217.080 um, 1.08 um inside it on every side (R16). The
 outline was fixed with the RTL freeze. Signals route on M1 to M7, and the straps of the grid are on M8 and M9; M5 to
 M7 carry supply only over an SRAM and its halo.
 
@@ -75,7 +75,7 @@ The east edge has no pins. ``haddr[1:0]`` and ``htrans[0]`` are read by no cell,
 ===========
 
 The monitor keep-out is a 30 x 30 um square centred at 45% of the core width and 55% of its height, at
-112.367 105.474 142.367 135.474 in block coordinates (R15). It holds no cell and no M1 to M4 metal of the block, and
+112.367 105.474 142.367 135.474 in block coordinates (R16). It holds no cell and no M1 to M4 metal of the block, and
 the cell rows are cut 2 um around it. Block signals may cross it on M5 to M7, and the power straps cross it on M8
 and M9. The SoC places its process and thermal monitor there.
 
@@ -86,7 +86,7 @@ and M9. The SoC places its process and thermal monitor there.
 ----------
 
 ``core_clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and every crossing is inside the
-block. Both enter on the south edge, and each drives its own tree. The insertion delay and skew of R15 are given in
+block. Both enter on the south edge, and each drives its own tree. The insertion delay and skew of R16 are given in
 the following table. The mean is the one from which the port budgets count, midway between the early and late
 arrival. The range and skew are of the late arrival at the register clock pins, SRAMs aside, with sign-off's
 parasitics.
@@ -94,10 +94,10 @@ parasitics.
 ==========  ======  ==========  =====================  =========  ==============================
 Clock       Corner  Mean (ps)   Register range (ps)    Skew (ps)  SRAM clock pins (ps)
 ==========  ======  ==========  =====================  =========  ==============================
-core_clk    slow    363.5       358.2 to 463.4         105.2      328.3 to 455.4
-core_clk    fast    220.4       217.2 to 271.4         54.3       204.2 to 262.3
-hclk        slow    259.4       270.8 to 288.1         17.3       none
-hclk        fast    166.6       171.1 to 187.0         15.9       none
+core_clk    slow    363.3       356.6 to 461.0         104.4      329.3 to 450.7
+core_clk    fast    220.1       217.1 to 270.5         53.4       204.7 to 258.7
+hclk        slow    259.5       270.6 to 288.1         17.5       none
+hclk        fast    166.6       170.8 to 187.1         16.3       none
 ==========  ======  ==========  =====================  =========  ==============================
 
 Each timing model holds the tree's least and greatest delay in its clock pins (min_clock_tree_path and
@@ -168,14 +168,14 @@ where the pad passes the core's edge, at the middle of the overlap.
 --------
 
 The block's limit is a static drop of 3% a rail (21 mV) from those feed points to its cells, with the specification's
-SRAM power. R15 reads 2.52% (17.6 mV). The SoC's own drop, from the supply to the bumps, adds to it. An SoC that
+SRAM power. R16 reads 2.52% (17.6 mV). The SoC's own drop, from the supply to the bumps, adds to it. An SoC that
 holds the whole chip to 3% therefore has 0.48% (3.4 mV) left for its package and bumps at this block, and must
 either meet that or give the block a smaller share and a new limit.
 
 6.3 Power on the workload
 -------------------------
 
-The following figures are sign-off's power of R15 with the activity of the testbench's sustained workload. They
+The following figures are sign-off's power of R16 with the activity of the testbench's sustained workload. They
 are estimates, since the SRAM models are typical only and the SRAM power is the specification's figure (6 mW for
 each 256 x 256 macro, 2 mW for each other).
 
@@ -184,9 +184,9 @@ Part                   Power
 =====================  ========
 SRAM macros            79.6 mW
 Clock tree             4.9 mW
-Registers              5.5 mW
+Registers              5.6 mW
 Other logic            5.3 mW
-Total                  95.3 mW
+Total                  95.4 mW
 =====================  ========
 
 Leakage takes 1.4 mW of the total. At 0.7 V the total is about 136 mA.
@@ -194,7 +194,7 @@ Leakage takes 1.4 mW of the total. At 0.7 V the total is about 136 mA.
 7. Test
 =======
 
-The block has 28 scan chains, each between ``scan_in[i]`` and ``scan_out[i]``, of 202 to 395 flops in R15 (at most
+The block has 28 scan chains, each between ``scan_in[i]`` and ``scan_out[i]``, of 202 to 395 flops in R16 (at most
 400). A chain holds flops of one clock only, and the chains invert, since the kit's scan flop has an inverted output
 only. Every flop but the two stages of the core reset synchronizer is on a chain.
 
@@ -206,7 +206,7 @@ last flop with ``scan_en``, so it is 0 in the functional mode.
 ====================
 
 The following limitations apply to the views. The figures in the first three items were read on R09's views against
-R09's sign-off and were not measured again on R15, whose views pass the read-back of section 1.
+R09's sign-off and were not measured again on R15 or R16, whose views pass the read-back of section 1.
 
 - The timing models carry no OCV. OpenSTA sets the derates aside while it writes a model, so the checks at the
   inputs hold neither the 5% derate of the paths and clock inside nor the 10% of the SRAMs. Against sign-off on R09,

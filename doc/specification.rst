@@ -605,8 +605,10 @@ Bank controls          The bank one-hot and the host pick are registered beside 
 
 Multiplies of 16 bits take two stages of 8 x 8 partial products. Every requantization rounds half away from zero and
 saturates, in the shared functions of ``jaleo_pkg``. Clock crossings are bounded to one core period with
-``set_max_delay -ignore_clock_latency`` and have no hold check. The block is flat, so there is no hierarchy to time
-flat.
+``set_max_delay -ignore_clock_latency`` and have no hold check. A scan input has a budget on each clock, since a
+chain of either clock may start at it; its ``hclk`` budget into a ``core_clk`` chain head is no crossing, and the
+flow's SDC leaves that combination out of the bound, so that hold repair can add delay to the link (sign-off's SDC
+keeps the bound, which the routed links meet by far). The block is flat, so there is no hierarchy to time flat.
 
 12.1 Clock distribution
 -----------------------
@@ -636,7 +638,7 @@ so that the registers on port paths stay within 5% of the period (44.45 ps) of t
 branches loses little more than the uncertainty of 27 ps. The 5% derate counts on the part of a path's two clock
 paths that is not shared, which the trunk keeps short for neighbouring registers. The tree of R09, built with the
 tree builder's own clusters, spread the registers over 145 ps at SS, 347.5 to 492.6 ps, because its gated branches
-were not balanced (run R12). R15's tree, on extracted wires at SS, is given in section 16.
+were not balanced (run R12). R16's tree, on extracted wires at SS, is given in section 16.
 
 13. Test
 ========
@@ -656,7 +658,8 @@ The plan estimated 50,000 cells with 7,000 flops. Synthesis of the frozen RTL at
 10,647 flops and 9,456 um2 of cells (run R09), and the planned size is corrected to these figures. The multiplies of the stream side
 (28 partial products of 8 x 8 bits) take 24,000 cells, and a lane takes about 830 cells and 114 um2. The cells are
 12.3% SLVT after placement (limit 28%). After the SHIFT change (section 11.1), sign-off counts 65,155 cells and
-10,634 registers in the synthesized netlist of run R15, and the routed block holds 75,316 cells, 9.5% of them SLVT.
+10,634 registers in the synthesized netlist of runs R15 and R16, and the routed block of R16 holds 75,545 cells, 10.5%
+of them SLVT.
 
 15. Sign-off
 ============
@@ -670,9 +673,9 @@ accumulate loop from sign-off timing. Their state is given in the Jaleo-NR verif
 16. Results
 ===========
 
-The release run is R15: the flow at commit 144f476 from a clean flow folder to GDS, the ECO stage of commit 101c9cb
-on its routed database, and the whole sign-off run on the ECO's variant (run record R15). Its figures against the
-targets are given in the README. This section holds the figures that the targets summarise.
+The release run is R16: the flow at commit 9249d31 from a clean build folder to GDS, the ECO stage of commit
+f5e8f25 on its routed database, and the whole sign-off run on the ECO's variant (run record R16). Its figures
+against the targets are given in the README. This section holds the figures that the targets summarise.
 
 16.1 Accumulate loop of each lane
 ---------------------------------
@@ -684,30 +687,30 @@ following table. Every register named is in ``u_mac_array.g_lane[N].u_lane``.
 =====  ==========  ======================  ======================
 Lane   Slack (ps)  Endpoint                Startpoint
 =====  ==========  ======================  ======================
-0      30.9        ``accumulate_q[23]/D``  ``product_q[1]/QN``
-1      30.5        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-2      33.2        ``accumulate_q[31]/D``  ``product_q[0]/QN``
-3      20.7        ``accumulate_q[30]/D``  ``product_q[1]/QN``
-4      30.1        ``accumulate_q[31]/D``  ``product_q[0]/QN``
-5      20.0        ``accumulate_q[30]/D``  ``product_q[1]/QN``
-6      36.5        ``accumulate_q[31]/D``  ``product_q[0]/QN``
-7      17.5        ``accumulate_q[27]/D``  ``product_q[0]/QN``
-8      8.6         ``accumulate_q[29]/D``  ``product_q[0]/QN``
-9      27.9        ``accumulate_q[29]/D``  ``product_q[0]/QN``
-10     31.9        ``accumulate_q[27]/D``  ``product_q[1]/QN``
-11     39.0        ``accumulate_q[29]/D``  ``product_q[1]/QN``
-12     38.6        ``accumulate_q[30]/D``  ``accumulate_q[0]/QN``
-13     43.9        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-14     40.3        ``accumulate_q[27]/D``  ``product_q[0]/QN``
-15     31.6        ``accumulate_q[28]/D``  ``product_q[1]/QN``
-16     27.7        ``accumulate_q[30]/D``  ``product_q[0]/QN``
-17     18.9        ``accumulate_q[29]/D``  ``product_q[2]/QN``
-18     19.7        ``accumulate_q[31]/D``  ``accumulate_q[0]/QN``
-19     8.5         ``accumulate_q[29]/D``  ``product_q[0]/QN``
-20     19.7        ``accumulate_q[31]/D``  ``product_q[2]/QN``
-21     30.8        ``accumulate_q[30]/D``  ``product_q[2]/QN``
-22     25.4        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-23     14.1        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+0      44.4        ``accumulate_q[23]/D``  ``product_q[2]/QN``
+1      49.5        ``accumulate_q[28]/D``  ``product_q[0]/QN``
+2      57.3        ``accumulate_q[31]/D``  ``product_q[2]/QN``
+3      42.4        ``accumulate_q[30]/D``  ``product_q[1]/QN``
+4      48.9        ``accumulate_q[30]/D``  ``product_q[1]/QN``
+5      43.9        ``accumulate_q[30]/D``  ``accumulate_q[1]/QN``
+6      56.0        ``accumulate_q[31]/D``  ``product_q[1]/QN``
+7      30.3        ``accumulate_q[27]/D``  ``product_q[0]/QN``
+8      27.2        ``accumulate_q[26]/D``  ``product_q[0]/QN``
+9      45.3        ``accumulate_q[29]/D``  ``accumulate_q[1]/QN``
+10     50.3        ``accumulate_q[27]/D``  ``product_q[0]/QN``
+11     51.3        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+12     46.1        ``accumulate_q[30]/D``  ``accumulate_q[0]/QN``
+13     43.7        ``accumulate_q[28]/D``  ``product_q[0]/QN``
+14     66.0        ``accumulate_q[31]/D``  ``accumulate_q[2]/QN``
+15     53.5        ``accumulate_q[31]/D``  ``product_q[1]/QN``
+16     48.9        ``accumulate_q[30]/D``  ``product_q[1]/QN``
+17     42.4        ``accumulate_q[29]/D``  ``product_q[0]/QN``
+18     52.6        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+19     31.1        ``accumulate_q[29]/D``  ``product_q[0]/QN``
+20     32.5        ``accumulate_q[31]/D``  ``product_q[1]/QN``
+21     49.5        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+22     47.8        ``accumulate_q[28]/D``  ``product_q[0]/QN``
+23     42.5        ``accumulate_q[30]/D``  ``product_q[2]/QN``
 =====  ==========  ======================  ======================
 
 16.2 Clock distribution
@@ -720,22 +723,22 @@ following table.
 ======  =========  ======  =======  ======  =======
 Region  Registers  Min     Mean     Max     Spread
 ======  =========  ======  =======  ======  =======
-SW      444        361.0   374.7    392.9   31.8
-S       304        376.6   386.0    414.9   38.4
-SE      97         390.1   393.5    410.2   20.0
-W       1601       359.1   376.1    395.7   36.6
-C       2790       367.4   393.4    446.7   79.4
-E       2256       380.7   407.3    463.4   82.7
-NW      1926       358.2   376.6    394.0   35.8
-N       707        367.0   386.3    424.2   57.2
-NE      95         393.7   405.3    414.1   20.4
+SW      444        360.5   375.1    393.3   32.8
+S       304        375.2   384.5    412.6   37.4
+SE      97         388.2   394.9    424.1   35.9
+W       1601       357.5   376.2    396.3   38.8
+C       2790       366.7   393.5    444.5   77.9
+E       2256       380.6   407.1    461.0   80.4
+NW      1926       356.6   375.8    392.8   36.2
+N       707        366.4   385.9    420.9   54.4
+NE      95         393.5   401.7    411.6   18.1
 ======  =========  ======  =======  ======  =======
 
 Times are in ps.
 
-The plan of section 12.1 aimed at register arrivals within 30 ps of their median. R15 spreads them over 105.2 ps
-(358.2 to 463.4 ps, mean 389.2 ps), against 145.1 ps in R09; the south and west regions, where the port registers
-sit, stay within 39 ps, and the centre and east, the MAC array, spread over 79 and 83 ps. The latest groups are the
-gated branches of MAC lanes behind two levels of buffers under their clock gate, for which no earlier tree net lay
-within 50 um (run record R14). The plan's aim is therefore not reached there; sign-off's port skew and clock-pin
-slew, which the plan serves, pass.
+The plan of section 12.1 aimed at register arrivals within 30 ps of their median. R16 spreads them over 104.4 ps
+(356.6 to 461.0 ps, mean 389.0 ps; R15: 105.2 ps), against 145.1 ps in R09; the south and west regions, where the
+port registers sit, stay within 39 ps, and the centre and east, the MAC array, spread over 78 and 80 ps. The latest
+groups are the gated branches of MAC lanes behind two levels of buffers under their clock gate, for which no earlier
+tree net lay within 50 um (run record R14). The plan's aim is therefore not reached there; sign-off's port skew and
+clock-pin slew, which the plan serves, pass.

@@ -52,15 +52,15 @@ The checks and their state are given in the following table.
      - In CI
    * - Scan shift simulation through every chain (``make scan-sim``)
      - Each chain shifts a pattern from ``scan_in`` to ``scan_out`` in the shift mode
-     - Passes on the 28 chains of run R15 (202 to 395 flops, 10,628 flops) in 35 s. It checks each chain's length and
+     - Passes on the 28 chains of run R16 (202 to 395 flops, 10,628 flops) in 45 s. It checks each chain's length and
        inversion, not which flops it holds. Seen to fail on a netlist with one flop skipped in chain 0, a case that
        the sign-off faults check replays (``scan_skip_flop``)
    * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay (``make lane-slack``,
        ``vt-mix``, ``clock-skew``)
      - Figures from the routed design and sign-off's parasitics
-     - Pass on R15 with sign-off's SPEF. Worst lane slack 8.5 ps (lane 19), no lane negative. SLVT 9.5% of 75,316
-       cells. core_clk skew 105.2 ps slow, insertion 358.2 to 463.4 ps, by region in the specification, section
-       16.2. hclk skew 17.3 ps slow. Seen to fail on damaged copies: lane 3's accumulate cone on the weakest RVT
+     - Pass on R16 with sign-off's SPEF. Worst lane slack 27.2 ps (lane 8), no lane negative. SLVT 10.5% of 75,545
+       cells. core_clk skew 104.4 ps slow, insertion 356.6 to 461.0 ps, by region in the specification, section
+       16.2. hclk skew 17.5 ps slow. Seen to fail on damaged copies: lane 3's accumulate cone on the weakest RVT
        cells, every cell swapped to SLVT, and one clock leaf net without parasitics (faults ``lane_weak_cells``,
        ``vt_all_slvt`` and ``clock_net_unannotated``)
    * - Final floorplan check (``make check-final``)
@@ -72,21 +72,21 @@ The checks and their state are given in the following table.
        strap added in a channel. The routed-wire rules fail on that database with one net added, routed on M3
        through the keep-out and on M8 above it (``FAIL  keepout_crossing has a M3 wire inside the keep-out`` and
        ``FAIL  keepout_crossing is routed on M8``), a case that the sign-off faults check replays (``keepout_wire``).
-       Passes on R15's ECO variant
+       Passes on R15's and R16's ECO variants
    * - Hand-off view read-back (``make view-readback``)
      - Netlist pins in the LEF and in the Liberty of each corner, the block placed in a test top, port budgets at
        setup and hold at both corners through the timing models
-     - Passes on the views of R09 and of R15's ECO variant (292 pins, 24 port groups). Seen to fail on copies of the views with pin
+     - Passes on the views of R09 and of R15's and R16's ECO variants (292 pins, 24 port groups). Seen to fail on copies of the views with pin
        ``hwdata[5]`` taken out of the LEF (``LEF lacks 1 pins of the netlist: hwdata[5]``), with the setup of
        ``s_axis_tvalid`` raised by 300 ps in the slow Liberty (budget not met by 165.3 ps), with the fast Liberty
        missing, and with it cut short. What it leaves out is listed in the Jaleo-NR integration notes, section 1
    * - Whole ``signoff`` run (``make signoff``)
      - Every check at three corners and both modes
-     - SIGNOFF PASS on R15's ECO variant, 28 checks passed, with ``--record`` (run record R15); on its base
-       variant SIGNOFF FAIL on setup (-12.6 ps) and hold (-2.3 ps). ``make signoff`` did not run from end to end:
-       it stopped at the ECO stage, which was mended and run again, and the later steps ran one by one. R09 ended
-       SIGNOFF FAIL with 25 checks passed. With ``--release`` on R15's ECO variant, SIGNOFF PASS with 30 checks
-       passed: the eight faults of the own checks each made their check fail with its message
+     - SIGNOFF PASS on R16's ECO variant, 28 checks passed, with ``--record`` (run record R16); on its base
+       variant SIGNOFF FAIL on one hold end (-1.1 ps at FF, an SRAM chip enable) and on record. ``make signoff`` did
+       not run from end to end: in R16 it ran from a fresh clone to GDS at 9249d31 and stopped at the ECO stage,
+       which was mended and run again, and the later steps ran one by one, as in R15. R15's ECO variant had also
+       ended SIGNOFF PASS, and R09 SIGNOFF FAIL with 25 checks passed.
 
 2. Order of h8' writes and head reads
 =====================================
@@ -163,13 +163,18 @@ today.
 - A changed dense or GRU shift is not compared with the model, because the vectors hold outputs for one SHIFT. The
   shift_hold run checks a changed head shift against a value that the bench derives and the C model confirms.
 - The ECO stage's buffering branch (hold and slew buffers, locked legalization, route of the touched nets) has not run
-  to its end. On R15, before the swaps came first, its detailed route stopped after 20 minutes with DRT-1231 on a pin
-  of a net it had not touched. R15 needed swaps only (11 cells), which keep every routed wire.
-- The ECO stage's hold swaps keep a margin of 5 ps in its session, and sign-off read the one mended chain head 0.4 ps
-  worse than the session, so hold passes with 2.6 ps to spare.
-- The main flow alone ends short of sign-off (setup -12.6 ps on three host read-return ends, hold -2.3 ps on one chain
-  head, R15 base variant); only the ECO stage closes it.
-- The clock tree spreads ``core_clk`` over 105.2 ps at SS, against the plan's 30 ps about the median; the gated
+  to its end. In R16 it stopped at its first command, ``repair_design``, with EST-0104 (inconsistent parasitics
+  state): the session holds the base variant's SPEF, and the resizer asks for estimated parasitics. On R15 its
+  detailed route had stopped after 20 minutes with DRT-1231. R15 and R16 needed swaps only (11 and 3 cells), which
+  keep every routed wire.
+- The ECO stage's hold swaps keep a margin of 5 ps in its session. Sign-off read R16's worst hold at +6.4 ps, on
+  ``hwdata[21]`` into a staging register, an end that no swap touched.
+- The main flow alone ends one hold miss short (-1.1 ps at FF on the chip enable of weight bank 4, R16 base
+  variant): the repair after global route had brought it to +15 ps. On extracted wires the SRAM's clock comes
+  18.2 ps after its launching flop's, against 2.6 ps in global route's estimate, and the data path is 8 ps shorter
+  (probe on the base variant's databases, run record R16). Only the ECO stage closes it. Setup on the base
+  variant passes at +25.0 ps.
+- The clock tree spreads ``core_clk`` over 104.4 ps at SS (R16), against the plan's 30 ps about the median; the gated
   branches of the MAC array come latest.
 - The view read-back's figures of model accuracy against sign-off (integration notes, section 8) were read on R09's
-  views and not measured again on R15.
+  views and not measured again on R15 or R16.

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 R13 Balanced clock tree and new grid to GDS
-=========================================
+===========================================
 
 1. Run
 ======

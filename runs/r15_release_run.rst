@@ -1,6 +1,6 @@
-=========================================
+==============================================
 R15 Release run: flow to GDS, ECO and sign-off
-=========================================
+==============================================
 
 1. Run
 ======
@@ -21,20 +21,19 @@ release run (section 7).
 
 The stages took the following times on 12 threads.
 
-=================================  ===========  ==========
-Stage                              Time         Peak
-=================================  ===========  ==========
-Synthesis                          2 min 57 s   0.6 GB
-Floorplan, grid, pins             2 min 9 s    1.0 GB
-Global placement (timing driven)   4 min 28 s   2.0 GB
-Resizing, detailed placement,      1 min 58 s   1.4 GB
-stitching
-Clock trees and repair             7 min        1.9 GB
-Global route and repair            11 min 5 s   3.0 GB
-Detailed route                     86 min       40.2 GB
-Fill and final report              10 min 37 s  4.9 GB
-ECO stage (swaps), fill, report    9 min 40 s   4.9 GB
-=================================  ===========  ==========
+=======================================  ===========  =======
+Stage                                    Time         Peak
+=======================================  ===========  =======
+Synthesis                                2 min 57 s   0.6 GB
+Floorplan, grid, pins                    2 min 9 s    1.0 GB
+Global placement (timing driven)         4 min 28 s   2.0 GB
+Resizing, detailed placement, stitching  1 min 58 s   1.4 GB
+Clock trees and repair                   7 min        1.9 GB
+Global route and repair                  11 min 5 s   3.0 GB
+Detailed route                           86 min       40.2 GB
+Fill and final report                    10 min 37 s  4.9 GB
+ECO stage (swaps), fill, report          9 min 40 s   4.9 GB
+=======================================  ===========  =======
 
 The balancing of the tree ran five passes: registers from 348.3 to 473.4 ps before it and from 405.6 to 486.8 ps
 after it (target 421.5 ps), with 261 delay buffers and 91 branches moved. The SRAM clocks came as follows, against
@@ -42,14 +41,14 @@ the mean arrival of the registers that launch into each: weight banks 0 and 1 +3
 ps, bank 4 -29 ps, bank 5 +49 ps, bank 6 +32 ps, the frame buffer -37 ps, the history +18 ps and the state memory
 -4 ps.
 
-=====================  =================  ==================  ==================
-Point                  Setup slow (ps)    Hold slow (ps)      Hold fast (ps)
-=====================  =================  ==================  ==================
-Tree, repaired         0.0                +15.3               +7.8
-Global route           +0.006             +2.5 (repair)       n/a
-Final report, base     -12.6              +7.9                -2.6
-Final report, ECO      +4.2               +7.9                +2.3
-=====================  =================  ==================  ==================
+==================  ===============  ==============  ==============
+Point               Setup slow (ps)  Hold slow (ps)  Hold fast (ps)
+==================  ===============  ==============  ==============
+Tree, repaired      0.0              +15.3           +7.8
+Global route        +0.006           +2.5 (repair)   n/a
+Final report, base  -12.6            +7.9            -2.6
+Final report, ECO   +4.2             +7.9            +2.3
+==================  ===============  ==============  ==============
 
 Global routing ended with no overflow and 209 hold buffers; detailed routing was clean after seven passes.
 
@@ -83,21 +82,21 @@ gains and the other check keeps its margin at both corners. A swap keeps the foo
 route follows; buffers and the route are left for what swaps cannot mend. On R15 it made the following 11 swaps in
 85 s, with setup at +4.2 ps and hold at +3.0 ps in the session.
 
-=====================  ========================  ==========================================  =======
-Cell                   Swap                      End                                         Gain
-=====================  ========================  ==========================================  =======
-``_108034_``           AND2x2 RVT to LVT         ``read_pipe_q[27]``, setup                  10.2 ps
-``place14040``         BUFx5 LVT to SLVT         ``read_pipe_q[27]``, setup                  11.0 ps
-``_107817_``           AND2x2 RVT to LVT         ``read_pipe_q[30]``, setup                  11.0 ps
-``place14043``         BUFx5 LVT to SLVT         ``read_pipe_q[30]``, setup                  9.5 ps
-``_107960_``           AND2x2 RVT to LVT         ``read_pipe_q[28]``, setup                  10.1 ps
-``place14041``         BUFx5 LVT to SLVT         ``read_pipe_q[28]``, setup                  10.1 ps
-``_108583_``           AND2x2 RVT to LVT         ``read_pipe_q[14]``, setup                  12.5 ps
-``_096587_``           AO21x1 RVT to LVT         lane 19 ``accumulate_q[29]``, setup         6.8 ps
-``scan_head_buffer_23``  BUFx2 LVT to RVT        ``bank_select_q[4]`` SI, hold               2.0 ps
-``scan_in_buffer_23``  BUFx4 LVT to RVT          ``bank_select_q[4]`` SI, hold               2.8 ps
-``input51``            BUFx2 LVT to RVT          ``data_row_q[10]``, hold                    4.7 ps
-=====================  ========================  ==========================================  =======
+=======================  =================  ===================================  =======
+Cell                     Swap               End                                  Gain
+=======================  =================  ===================================  =======
+``_108034_``             AND2x2 RVT to LVT  ``read_pipe_q[27]``, setup           10.2 ps
+``place14040``           BUFx5 LVT to SLVT  ``read_pipe_q[27]``, setup           11.0 ps
+``_107817_``             AND2x2 RVT to LVT  ``read_pipe_q[30]``, setup           11.0 ps
+``place14043``           BUFx5 LVT to SLVT  ``read_pipe_q[30]``, setup           9.5 ps
+``_107960_``             AND2x2 RVT to LVT  ``read_pipe_q[28]``, setup           10.1 ps
+``place14041``           BUFx5 LVT to SLVT  ``read_pipe_q[28]``, setup           10.1 ps
+``_108583_``             AND2x2 RVT to LVT  ``read_pipe_q[14]``, setup           12.5 ps
+``_096587_``             AO21x1 RVT to LVT  lane 19 ``accumulate_q[29]``, setup  6.8 ps
+``scan_head_buffer_23``  BUFx2 LVT to RVT   ``bank_select_q[4]`` SI, hold        2.0 ps
+``scan_in_buffer_23``    BUFx4 LVT to RVT   ``bank_select_q[4]`` SI, hold        2.8 ps
+``input51``              BUFx2 LVT to RVT   ``data_row_q[10]``, hold             4.7 ps
+=======================  =================  ===================================  =======
 
 5. Sign-off of the ECO variant
 ==============================

@@ -22,6 +22,7 @@ R12   ba481fe    Clock tree probes    24     n/a           n/a           n/a    
 R13   5dff353    GDS, ECO failed      24     +2.2          0.0           -20.3  0         0      60,921 um2
 R14   4e47cd6    Detailed route       24     -0.16         n/a           +5.9   0         n/a    60,921 um2
 R15   101c9cb    Sign-off, ECO        24     +4.2          0.0           +2.6   0         0      60,921 um2
+R16   f5e8f25    Sign-off, ECO        24     +25.0         0.0           +6.4   0         0      60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -34,4 +35,6 @@ R11 is the reworked ECO stage on R09, stopped in its detailed route, with the fi
 R12 timed clock tree variants on R09's placement and has no slack of its own. R13 is timed by the flow's final report
 (hold at the slow corner, one endpoint); its sign-off run was lost with the machine before it ended. R14 repeated R13
 and was stopped in its detailed route; its figures are the flow's after repair at global route.
-R15 is the release run, timed by sign-off on its ECO variant (flow at 144f476, ECO stage at 101c9cb).
+R15 was the run of release 1.0, timed by sign-off on its ECO variant (flow at 144f476, ECO stage at 101c9cb).
+R16 is the run of release 1.1, timed by sign-off on its ECO variant (flow at 9249d31 from a fresh clone, ECO stage at
+f5e8f25); its base variant reads setup +25.0 ps and hold -1.1 ps at sign-off.

@@ -9,13 +9,15 @@ bins 0 to 31. Weights and configuration are loaded over AHB-Lite at 400 MHz. The
 
 ![Routed layout](doc/images/jaleo_nr_routed.png)
 
-The block is signed off: the whole sign-off run on the ECO variant of run R15 ends SIGNOFF PASS, with 28 checks
+The block is signed off: the whole sign-off run on the ECO variant of run R16 ends SIGNOFF PASS, with 28 checks
 passed and six not applicable (no frozen files, no antenna rules in the kit, no rebuilt views, no hardened sub-block,
-the faults planted only at a release, and the run figures newly recorded in `runs/signoff.csv`). `make signoff`
-was not run from end to end at one commit: it stopped at the ECO stage, which was mended (commit 101c9cb) and run
-again on the same flow folder, and the later steps then ran one by one (record R15, section 1).
+the faults planted only at a release, and the run figures newly recorded in `runs/signoff.csv`). The main flow of
+R16 ran as one `make signoff` from a fresh clone and an empty build folder at commit 9249d31 to GDS; its base
+variant ends with one hold miss of 1.1 ps at FF, and its ECO stage then stopped in a branch that had never run. The
+stage was mended (commit f5e8f25) and run again on the same flow folder, and the later steps ran one by one (record
+R16, section 1). So `make signoff` has still not run from end to end at one commit.
 
-The picture shows the routed block of run R15, from the flow's final report of its ECO variant, scaled by
+The picture shows the routed block of run R16, from the flow's final report of its ECO variant, scaled by
 `make doc-image`.
 
 ## RTL freeze
@@ -30,58 +32,60 @@ as the specification gives in section 11.1, and the locked limits hold that die 
 ## Targets and results
 
 The following table gives the targets of the specification against the measured results. Layout figures are from
-run R15, the release run: the flow at commit 144f476 to GDS, the ECO stage of commit 101c9cb, and the whole
-sign-off run on its variant `eco` (record `runs/r15_release_run.rst`). The bench figures come from the same sign-off
-run.
+run R16: the flow at commit 9249d31 from a clean build folder to GDS, the ECO stage of commit f5e8f25, and the whole
+sign-off run on its variant `eco` at f5e8f25 (record `runs/r16_main_flow_margins.rst`). The bench figures come from
+the same sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame interval, 4 streams in rotation | at most 53,000 / LANES + 450 = 2,658 cycles | 2,407 cycles | R15, 101c9cb |
-| Latency, last input beat to last output beat | at most 2,900 cycles at 24 lanes | 2,565 cycles | R15, 101c9cb |
+| Frame interval, 4 streams in rotation | at most 53,000 / LANES + 450 = 2,658 cycles | 2,407 cycles | R16, f5e8f25 |
+| Latency, last input beat to last output beat | at most 2,900 cycles at 24 lanes | 2,565 cycles | R16, f5e8f25 |
 | Lane count | 24 to 32 | 24 | R03, 7753f6d |
-| Standard cells | about 50,000 (estimate), corrected to the synthesis of the frozen RTL | 65,155 after synthesis, 75,316 placed | R15, 101c9cb |
-| Utilization (cells, taps, macros over the core, scan netlist) | 54% | 53.85% | R15, 101c9cb |
-| Die area (goal of the locked limits) | 62,000 to 62,001 um2 | 62,000.6 um2 | R15, 101c9cb |
-| Setup slack, both modes, SS, TT and FF, sign-off | not negative | +4.2 ps (func, SS); +189.2 ps at TT, +245.6 ps at FF; shift mode +631.8 ps at SS | R15, 101c9cb |
-| Hold slack, both modes, every corner, sign-off | not negative | +2.6 ps (FF, both modes); +10.8 ps at SS, +8.2 ps at TT | R15, 101c9cb |
-| Static drop per rail at the bump feed points | at most 3% | 2.52% (17.6 mV) on the worse rail, 95.3 mW | R15, 101c9cb |
-| DRC beyond a stock block's rules, LVS | none | none, LVS passes | R15, 101c9cb |
-| Slew and capacitance | within Liberty's limits | no pin over | R15, 101c9cb |
-| Port-register clock skew | within 5% of the period of the mean | 23.3 ps against 44.45 ps (func, SS), 0 of 241 port registers over | R15, 101c9cb |
-| Clock-pin slew at TT | at most 60 ps | 49.4 ps, 0 of 10,630 pins over | R15, 101c9cb |
-| RTL against the final netlist, equivalence with the synthesized netlist | proved | both pass | R15, 101c9cb |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 99.5%; 29 of 30 and 19 of 20 | R15, 101c9cb |
-| Scan chains | at most 400 flops, one clock each | 28 chains of 202 to 395 flops, shift simulation passes | R15, 101c9cb |
-| SLVT share | at most 28% of cells | 9.5% of 75,316 cells | R15, 101c9cb |
-| Accumulate-loop setup slack, every lane, SS | not negative | worst 8.5 ps (lane 19), sign-off's SPEF | R15, 101c9cb |
-| Four-state reset simulation | no control output unknown | passes | R15, 101c9cb |
-| Sign-off, both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R15, 101c9cb |
+| Standard cells | about 50,000 (estimate), corrected to the synthesis of the frozen RTL | 65,155 after synthesis, 75,545 placed | R16, f5e8f25 |
+| Utilization (cells, taps, macros over the core, scan netlist) | 54% | 53.85% | R16, f5e8f25 |
+| Die area (goal of the locked limits) | 62,000 to 62,001 um2 | 62,000.6 um2 | R16, f5e8f25 |
+| Setup slack, both modes, SS, TT and FF, sign-off | not negative | +25.0 ps (func, SS); +171.1 ps at TT, +232.0 ps at FF; shift mode +632.6 ps at SS | R16, f5e8f25 |
+| Hold slack, both modes, every corner, sign-off | not negative | +6.4 ps (FF, both modes); +7.3 ps at SS, +9.6 ps at TT | R16, f5e8f25 |
+| Static drop per rail at the bump feed points | at most 3% | 2.52% (17.6 mV) on the worse rail, 95.4 mW | R16, f5e8f25 |
+| DRC beyond a stock block's rules, LVS | none | none, LVS passes | R16, f5e8f25 |
+| Slew and capacitance | within Liberty's limits | no pin over | R16, f5e8f25 |
+| Port-register clock skew | within 5% of the period of the mean | 23.9 ps against 44.45 ps (func, SS), 0 of 241 port registers over | R16, f5e8f25 |
+| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 10,630 pins over | R16, f5e8f25 |
+| RTL against the final netlist, equivalence with the synthesized netlist | proved | both pass | R16, f5e8f25 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 99.5%; 29 of 30 and 19 of 20 | R16, f5e8f25 |
+| Scan chains | at most 400 flops, one clock each | 28 chains of 202 to 395 flops, shift simulation passes | R16, f5e8f25 |
+| SLVT share | at most 28% of cells | 10.5% of 75,545 cells | R16, f5e8f25 |
+| Accumulate-loop setup slack, every lane, SS | not negative | worst 27.2 ps (lane 8), sign-off's SPEF | R16, f5e8f25 |
+| Four-state reset simulation | no control output unknown | passes | R16, f5e8f25 |
+| Sign-off, both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R16, f5e8f25 |
 
 ## Status
 
 Closed: the specification, the C reference model, the RTL (frozen at ba481fe, with the SHIFT change of d381d6c),
 the self-checking testbench (ten runs, all passing, coverage and mutants in CI), constraints for both modes, and a
-back end from a clean flow folder to GDS: scan stitching with a delay buffer beside each chain head, a clock tree
-built from the floorplan and balanced after the tree, post-tree repair at both corners, a clean detailed route, fill,
-a power grid on M8 and M9 fed at the bumps, an ECO stage that repairs the last misses by threshold-voltage swaps,
-the whole sign-off run (SIGNOFF PASS on R15), the own checks and the hand-off views with their read-back. The seven
-cases of the review after the RTL freeze are in the design review document (RV-14 to RV-20), each with its outcome.
-`signoff/pending` is empty. `signoff run signoff/jaleo_nr.toml -D variant=eco --release` on R15 also ends SIGNOFF
-PASS (30 checks passed): each of the eight faults planted in the own checks makes its check fail, and the figures lie
-within 2% of `runs/signoff.csv`. Release 1.0 is described in `doc/release_notes.rst`.
+back end from a clean build folder to GDS: scan stitching with a delay buffer beside each chain head, a clock tree
+built from the floorplan and balanced after the tree, post-tree repair at both corners, repair after global route
+with a setup margin of 20 ps and a hold margin of 15 ps, a clean detailed route, fill, a power grid on M8 and M9 fed
+at the bumps, an ECO stage that repairs the last misses by threshold-voltage swaps, the whole sign-off run (SIGNOFF
+PASS on R16), the own checks and the hand-off views with their read-back. The seven cases of the review after the
+RTL freeze are in the design review document (RV-14 to RV-20), each with its outcome. `signoff/pending` is empty.
+Release 1.1 is described in `doc/release_notes.rst`.
 
 Open:
 
-- `make signoff` from a clean checkout and flow folder at one commit has not yet been run to its end with the
-  current ECO stage. R14 repeated R13's figures to the digit through global route, so the flow repeats with the
-  thread count pinned, but the end-to-end run stands to be made.
-- The main flow alone ends short of sign-off: on R15's base variant sign-off read setup -12.6 ps at SS (three host
-  read-return ends) and hold -2.3 ps at FF on one chain head (`scan_in[23]`); the ECO stage closes both.
+- `make signoff` from a clean checkout and build folder at one commit has not yet run to its end. In R16 the flow
+  ran so from commit 9249d31 to GDS, and the ECO stage stopped in its buffering branch at its first command
+  (EST-0104); in R15 it had stopped in that branch's detailed route. R16 repeated R15's databases through global
+  placement and its tree to the digit, so the flow repeats with the thread count pinned.
+- The main flow alone ends one hold miss short: on R16's base variant sign-off reads hold -1.1 ps at FF on the chip
+  enable of weight bank 4: on extracted wires the SRAM's clock comes 18.2 ps after its launching flop's, against
+  2.6 ps in global route's estimate, and the data path is 8 ps shorter. Setup passes there at +25.0 ps. The ECO stage closes it by slowing the launching flop. R15's base variant had ended at setup -12.6 ps and hold
+  -2.3 ps on a chain head, both mended at their cause in R16.
 - The ECO stage's buffering branch (buffers, locked legalization, route of the touched nets) has not run to its end:
-  its one run on R15 stopped on DRT-1231 on an untouched pin after 20 minutes. R15 needed swaps only.
-- The clock tree spreads the registers over 105.2 ps at SS (358.2 to 463.4 ps), against the plan's aim of 30 ps
-  about the median; the MAC array's gated branches come latest (specification, section 16.2). Sign-off's clock
-  checks pass.
+  it stops at once with EST-0104, since `repair_design` asks for estimated parasitics and the session holds the
+  base variant's SPEF. R15 and R16 needed swaps only.
+- The clock tree spreads the registers over 104.4 ps at SS (356.6 to 461.0 ps), against the plan's aim of 30 ps about the median; the MAC
+  array's gated branches come latest (specification, section 16.2). Sign-off's clock checks pass.
 
 The weaknesses known so far are listed in `doc/verification.rst`.
 
