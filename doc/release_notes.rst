@@ -96,7 +96,9 @@ Die                                       62,000 to 62,001 um2                 2
 5. Open items
 =============
 
-``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R16 has not ended yet. ``signoff/pending`` is empty. The following items stay open:
+``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R16 ended SIGNOFF PASS with 30 checks passed:
+the faults check planted the eight faults of the own checks and each own check failed on its fault with its
+message, and the main figures lay within 2% of ``runs/signoff.csv``. ``signoff/pending`` is empty. The following items stay open:
 
 - ``make signoff`` was not run from end to end at one commit. In R16 it ran from a fresh clone to GDS at 9249d31 and
   stopped at the ECO stage, whose buffering branch failed at its first command; the stage was mended and run again

@@ -86,7 +86,9 @@ The checks and their state are given in the following table.
        variant SIGNOFF FAIL on one hold end (-1.1 ps at FF, an SRAM chip enable) and on record. ``make signoff`` did
        not run from end to end: in R16 it ran from a fresh clone to GDS at 9249d31 and stopped at the ECO stage,
        which was mended and run again, and the later steps ran one by one, as in R15. R15's ECO variant had also
-       ended SIGNOFF PASS, and R09 SIGNOFF FAIL with 25 checks passed.
+       ended SIGNOFF PASS, and R09 SIGNOFF FAIL with 25 checks passed. With ``--release`` on R16's ECO variant (and
+       before on R15's), SIGNOFF PASS with 30 checks passed: the eight faults of the own checks each made their check
+       fail with its message
 
 2. Order of h8' writes and head reads
 =====================================

@@ -173,7 +173,17 @@ at both corners). The remaining steps of ``make signoff`` ended with ``signoff: 
 8. Release run
 ==============
 
-The release run on R16 has not ended yet.
+``signoff run signoff/jaleo_nr.toml -D variant=eco --release --out build/signoff/release``, with the recorded
+``runs/signoff.csv`` committed first (commit 9949236), ended as follows (33 minutes).
+
+::
+
+   PASS  faults       8 of 8 items passed, 264 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS jaleo_nr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each of the eight faults of the own checks made its check fail with its message, as in R15, and the figures matched
+the record.
 
 9. Outcome
 ==========

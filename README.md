@@ -69,7 +69,9 @@ with a setup margin of 20 ps and a hold margin of 15 ps, a clean detailed route,
 at the bumps, an ECO stage that repairs the last misses by threshold-voltage swaps, the whole sign-off run (SIGNOFF
 PASS on R16), the own checks and the hand-off views with their read-back. The seven cases of the review after the
 RTL freeze are in the design review document (RV-14 to RV-20), each with its outcome. `signoff/pending` is empty.
-Release 1.1 is described in `doc/release_notes.rst`.
+`signoff run signoff/jaleo_nr.toml -D variant=eco --release` on R16 also ends SIGNOFF PASS (30 checks passed): each
+of the eight faults planted in the own checks makes its check fail, and the figures lie within 2% of
+`runs/signoff.csv`. Release 1.1 is described in `doc/release_notes.rst`.
 
 Open:
 
