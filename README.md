@@ -96,8 +96,9 @@ The weaknesses known so far are listed in `doc/verification.rst`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model self-test, the four-state reset simulation,
 the sign-off command's design, bench, coverage and mutant checks (coverage at least 90% of lines and branches), the
 flow through global placement with its constraint, macro, supply and floorplan checks, and the sign-off command's
-early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 17 min 28 s at
-commit eef1b5c, alone on the machine.
+early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 17 min 24 s at
+commit 7e2b2b9 (later commits changed documents only), with the end of the release sign-off run beside it for its
+first six minutes.
 
 | Command | What it does |
 |---|---|
