@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 .PHONY: help
 help:
 	@echo "make synth | floorplan | global-place | place | cts | route | finish | place-timing | check-floorplan | layout-image | ci-flow | clean-flow"
-	@echo "make scan-sim | lane-slack | vt-mix | clock-skew | own-checks"
+	@echo "make scan-sim | lane-slack | vt-mix | clock-skew | own-checks | wire-rc-fit"
 	@echo "make bump-sources | handoff | signoff"
 
 # -----------------------------------------------------------------------------
@@ -129,6 +129,18 @@ clock-regions:
 	  grep '^clock_region' $(BUILD)/clock_regions_$$variant.log > $(BUILD)/clock_regions_$$variant.txt; \
 	  cat $(BUILD)/clock_regions_$$variant.txt; \
 	done
+
+# Probe for the run records: per-layer wire R and C of the final layout's
+# extraction, fitted against the platform's setRC.tcl, with the clock paths
+# to WIRE_RC_PINS traced, in $(BUILD)/wire_rc_fit.txt. A $ in a pin name is
+# written $$, on the command line too.
+WIRE_RC_PINS ?= u_sequencer.bank_enable[4]$$_SDFF_PN0_/CLK g_wbank[4].u_wbank.u_macro/clk
+
+.PHONY: wire-rc-fit
+wire-rc-fit:
+	python3 $(PROJECT_ROOT)/scripts/wire_rc_fit.py $(FLOW_WORK)/results/asap7/jaleo_nr/$(FINAL_VARIANT) \
+	  $(FLOW_HOME)/platforms/asap7 $(BUILD)/wire_rc_fit.txt $(foreach pin,$(WIRE_RC_PINS),--trace-pin '$(pin)')
+	cat $(BUILD)/wire_rc_fit.txt
 
 # CI: the flow through global placement in a variant of its own, then the
 # constraint, macro, supply, floorplan and scan checks. Its placement is not
