@@ -257,6 +257,16 @@ utl::info FLW 609 [format "%d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps
 # placement and a route of the touched nets.
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
     || [llength [hold_ends 0]] > 0 || [worst_setup] < 0} {
+  # Each swap leaves the parasitics of its cell's nets marked as changed,
+  # and with the SPEF loaded the resizer then refuses to start: on R16,
+  # repair_design stopped at once with EST-0104 (inconsistent parasitics
+  # state). A swap keeps footprint and pins, so the wires are as extracted:
+  # the placement estimate is made again, which clears the marks, and the
+  # SPEF is read over it once more.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $hold_margin -verbose
 
