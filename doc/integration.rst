@@ -5,8 +5,9 @@ Jaleo-NR integration notes
 Jaleo-NR is delivered to SoC integration as a flat hard block, ``jaleo_nr``, with no hierarchy to time across.
 ``make handoff`` writes its views from the final database of a run. This document gives what the SoC must provide
 and what it can expect at the block's boundary. Ports, registers and outcomes are in the Jaleo-NR interface
-document. Figures marked R16 come from run R16, the release run (Jaleo-NR release notes), whose views ``MANIFEST``
-names.
+document. Figures marked R16 come from run R16, the run of release 1.1 (Jaleo-NR release notes), whose views
+``MANIFEST`` names. Run R17, one ``make signoff`` at commit 1ed244f, repeated R16's databases to the checksum. Its
+views equal R16's byte for byte, except for the time stamps of the GDS and the SPEF.
 
 1. Views
 ========

@@ -98,14 +98,21 @@ Die                                       62,000 to 62,001 um2                 2
 
 ``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R16 ended SIGNOFF PASS with 30 checks passed:
 the faults check planted the eight faults of the own checks and each own check failed on its fault with its
-message, and the main figures lay within 2% of ``runs/signoff.csv``. ``signoff/pending`` is empty. The following items stay open:
+message, and the main figures lay within 2% of ``runs/signoff.csv``. ``signoff/pending`` is empty.
 
-- ``make signoff`` was not run from end to end at one commit. In R16 it ran from a fresh clone to GDS at 9249d31 and
-  stopped at the ECO stage, whose buffering branch failed at its first command; the stage was mended and run again
-  on the same flow folder, and the later steps ran one by one (run record R16, section 1).
+R16 built the release from two commits, since its ``make signoff`` stopped at the ECO stage. Run R17 then ran
+``make signoff`` in a fresh clone at commit 1ed244f from an empty build folder to its end, with ``signoff: 0 steps
+failed`` and SIGNOFF PASS (29 checks passed) on the ECO variant. It repeated R16's databases to the checksum, and its
+views equal those of this release except for the time stamps of the GDS and the SPEF (run record R17).
+``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R17 at 1ed244f also ended SIGNOFF PASS with 30
+checks passed, the eight faults caught and the figures matching the record.
+
+The following items stay open:
+
 - On the base variant, before the ECO stage, sign-off reads hold -1.1 ps at FF on the chip enable of weight bank 4;
   the release is the ECO variant.
-- The ECO stage's buffering branch has not run to its end.
+- The ECO stage's buffering branch has not run to its end. Its first stop (EST-0104) is mended after this release
+  (commit 95cd708); forced in a scratch test, its detailed route did not converge (run record R17, section 7).
 
 6. Known limitations
 ====================

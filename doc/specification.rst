@@ -638,7 +638,7 @@ so that the registers on port paths stay within 5% of the period (44.45 ps) of t
 branches loses little more than the uncertainty of 27 ps. The 5% derate counts on the part of a path's two clock
 paths that is not shared, which the trunk keeps short for neighbouring registers. The tree of R09, built with the
 tree builder's own clusters, spread the registers over 145 ps at SS, 347.5 to 492.6 ps, because its gated branches
-were not balanced (run R12). R16's tree, on extracted wires at SS, is given in section 16.
+were not balanced (run R12). The tree of R17, on extracted wires at SS, is given in section 16.
 
 13. Test
 ========
@@ -658,7 +658,7 @@ The plan estimated 50,000 cells with 7,000 flops. Synthesis of the frozen RTL at
 10,647 flops and 9,456 um2 of cells (run R09), and the planned size is corrected to these figures. The multiplies of the stream side
 (28 partial products of 8 x 8 bits) take 24,000 cells, and a lane takes about 830 cells and 114 um2. The cells are
 12.3% SLVT after placement (limit 28%). After the SHIFT change (section 11.1), sign-off counts 65,155 cells and
-10,634 registers in the synthesized netlist of runs R15 and R16, and the routed block of R16 holds 75,545 cells, 10.5%
+10,634 registers in the synthesized netlist of runs R15 to R17, and the routed block of R17 holds 75,545 cells, 10.5%
 of them SLVT.
 
 15. Sign-off
@@ -673,9 +673,10 @@ accumulate loop from sign-off timing. Their state is given in the Jaleo-NR verif
 16. Results
 ===========
 
-The release run is R16: the flow at commit 9249d31 from a clean build folder to GDS, the ECO stage of commit
-f5e8f25 on its routed database, and the whole sign-off run on the ECO's variant (run record R16). Its figures
-against the targets are given in the README. This section holds the figures that the targets summarise.
+The figures are those of R17, one ``make signoff`` at commit 1ed244f from a clean build folder: the flow to GDS,
+the ECO stage on its routed database, and the whole sign-off run on the ECO's variant (run record R17). R17 repeated
+the databases of R16, the run of release 1.1, to the checksum. Its figures against the targets are given in the
+README. This section holds the figures that the targets summarise.
 
 16.1 Accumulate loop of each lane
 ---------------------------------
@@ -736,9 +737,14 @@ NE      95         393.5   401.7    411.6   18.1
 
 Times are in ps.
 
-The plan of section 12.1 aimed at register arrivals within 30 ps of their median. R16 spreads them over 104.4 ps
+The plan of section 12.1 aimed at register arrivals within 30 ps of their median. R17 spreads them over 104.4 ps
 (356.6 to 461.0 ps, mean 389.0 ps; R15: 105.2 ps), against 145.1 ps in R09; the south and west regions, where the
 port registers sit, stay within 39 ps, and the centre and east, the MAC array, spread over 78 and 80 ps. The latest
 groups are the gated branches of MAC lanes behind two levels of buffers under their clock gate, for which no earlier
 tree net lay within 50 um (run record R14). The plan's aim is therefore not reached there; sign-off's port skew and
 clock-pin slew, which the plan serves, pass.
+
+Each SRAM's clock tap is chosen after the tree on estimated wires. On extracted wires the register tree comes earlier
+against the SRAM branches than estimated, because the estimate's capacitance on the trunk's double-spaced M4 and M5
+wires is about 1.5 times the extraction's, while the SRAM branches run on M6 and M7, where the two agree. On weight
+bank 4 this costs 15.6 ps of hold at FF on the chip enable, which the ECO stage restores (run record R17, section 8).

@@ -23,6 +23,7 @@ R13   5dff353    GDS, ECO failed      24     +2.2          0.0           -20.3  
 R14   4e47cd6    Detailed route       24     -0.16         n/a           +5.9   0         n/a    60,921 um2
 R15   101c9cb    Sign-off, ECO        24     +4.2          0.0           +2.6   0         0      60,921 um2
 R16   f5e8f25    Sign-off, ECO        24     +25.0         0.0           +6.4   0         0      60,921 um2
+R17   1ed244f    make signoff         24     +25.0         0.0           +6.4   0         0      60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -38,3 +39,5 @@ and was stopped in its detailed route; its figures are the flow's after repair a
 R15 was the run of release 1.0, timed by sign-off on its ECO variant (flow at 144f476, ECO stage at 101c9cb).
 R16 is the run of release 1.1, timed by sign-off on its ECO variant (flow at 9249d31 from a fresh clone, ECO stage at
 f5e8f25); its base variant reads setup +25.0 ps and hold -1.1 ps at sign-off.
+R17 is one ``make signoff`` at 1ed244f from a fresh clone to its end, timed by sign-off on its ECO variant; it
+repeated R16's databases to the checksum.

@@ -9,15 +9,14 @@ bins 0 to 31. Weights and configuration are loaded over AHB-Lite at 400 MHz. The
 
 ![Routed layout](doc/images/jaleo_nr_routed.png)
 
-The block is signed off: the whole sign-off run on the ECO variant of run R16 ends SIGNOFF PASS, with 28 checks
-passed and six not applicable (no frozen files, no antenna rules in the kit, no rebuilt views, no hardened sub-block,
-the faults planted only at a release, and the run figures newly recorded in `runs/signoff.csv`). The main flow of
-R16 ran as one `make signoff` from a fresh clone and an empty build folder at commit 9249d31 to GDS; its base
-variant ends with one hold miss of 1.1 ps at FF, and its ECO stage then stopped in a branch that had never run. The
-stage was mended (commit f5e8f25) and run again on the same flow folder, and the later steps ran one by one (record
-R16, section 1). So `make signoff` has still not run from end to end at one commit.
+The block is signed off: `make signoff` ran from a fresh clone and an empty build folder at commit 1ed244f to its
+end (run R17), from synthesis through the ECO stage to the whole sign-off run, the own checks and the hand-off views,
+and closed with `signoff: 0 steps failed`. Its sign-off run on the ECO variant ends SIGNOFF PASS, with 29 checks
+passed and five not applicable (no frozen files, no antenna rules in the kit, no rebuilt views, no hardened
+sub-block, the faults planted only at a release). R17 repeated the databases of R16 to the checksum. The main flow
+alone ends with one hold miss of 1.1 ps at FF, which the ECO stage closes by three threshold-voltage swaps.
 
-The picture shows the routed block of run R16, from the flow's final report of its ECO variant, scaled by
+The picture shows the routed block of run R17, from the flow's final report of its ECO variant, scaled by
 `make doc-image`.
 
 ## RTL freeze
@@ -32,32 +31,32 @@ as the specification gives in section 11.1, and the locked limits hold that die 
 ## Targets and results
 
 The following table gives the targets of the specification against the measured results. Layout figures are from
-run R16: the flow at commit 9249d31 from a clean build folder to GDS, the ECO stage of commit f5e8f25, and the whole
-sign-off run on its variant `eco` at f5e8f25 (record `runs/r16_main_flow_margins.rst`). The bench figures come from
-the same sign-off run.
+run R17, one `make signoff` at commit 1ed244f from a clean build folder: the flow to GDS, the ECO stage and the whole
+sign-off run on its variant `eco` (record `runs/r17_make_signoff.rst`). The bench figures come from the same
+sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame interval, 4 streams in rotation | at most 53,000 / LANES + 450 = 2,658 cycles | 2,407 cycles | R16, f5e8f25 |
-| Latency, last input beat to last output beat | at most 2,900 cycles at 24 lanes | 2,565 cycles | R16, f5e8f25 |
+| Frame interval, 4 streams in rotation | at most 53,000 / LANES + 450 = 2,658 cycles | 2,407 cycles | R17, 1ed244f |
+| Latency, last input beat to last output beat | at most 2,900 cycles at 24 lanes | 2,565 cycles | R17, 1ed244f |
 | Lane count | 24 to 32 | 24 | R03, 7753f6d |
-| Standard cells | about 50,000 (estimate), corrected to the synthesis of the frozen RTL | 65,155 after synthesis, 75,545 placed | R16, f5e8f25 |
-| Utilization (cells, taps, macros over the core, scan netlist) | 54% | 53.85% | R16, f5e8f25 |
-| Die area (goal of the locked limits) | 62,000 to 62,001 um2 | 62,000.6 um2 | R16, f5e8f25 |
-| Setup slack, both modes, SS, TT and FF, sign-off | not negative | +25.0 ps (func, SS); +171.1 ps at TT, +232.0 ps at FF; shift mode +632.6 ps at SS | R16, f5e8f25 |
-| Hold slack, both modes, every corner, sign-off | not negative | +6.4 ps (FF, both modes); +7.3 ps at SS, +9.6 ps at TT | R16, f5e8f25 |
-| Static drop per rail at the bump feed points | at most 3% | 2.52% (17.6 mV) on the worse rail, 95.4 mW | R16, f5e8f25 |
-| DRC beyond a stock block's rules, LVS | none | none, LVS passes | R16, f5e8f25 |
-| Slew and capacitance | within Liberty's limits | no pin over | R16, f5e8f25 |
-| Port-register clock skew | within 5% of the period of the mean | 23.9 ps against 44.45 ps (func, SS), 0 of 241 port registers over | R16, f5e8f25 |
-| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 10,630 pins over | R16, f5e8f25 |
-| RTL against the final netlist, equivalence with the synthesized netlist | proved | both pass | R16, f5e8f25 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 99.5%; 29 of 30 and 19 of 20 | R16, f5e8f25 |
-| Scan chains | at most 400 flops, one clock each | 28 chains of 202 to 395 flops, shift simulation passes | R16, f5e8f25 |
-| SLVT share | at most 28% of cells | 10.5% of 75,545 cells | R16, f5e8f25 |
-| Accumulate-loop setup slack, every lane, SS | not negative | worst 27.2 ps (lane 8), sign-off's SPEF | R16, f5e8f25 |
-| Four-state reset simulation | no control output unknown | passes | R16, f5e8f25 |
-| Sign-off, both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R16, f5e8f25 |
+| Standard cells | about 50,000 (estimate), corrected to the synthesis of the frozen RTL | 65,155 after synthesis, 75,545 placed | R17, 1ed244f |
+| Utilization (cells, taps, macros over the core, scan netlist) | 54% | 53.85% | R17, 1ed244f |
+| Die area (goal of the locked limits) | 62,000 to 62,001 um2 | 62,000.6 um2 | R17, 1ed244f |
+| Setup slack, both modes, SS, TT and FF, sign-off | not negative | +25.0 ps (func, SS); +171.1 ps at TT, +232.0 ps at FF; shift mode +632.6 ps at SS | R17, 1ed244f |
+| Hold slack, both modes, every corner, sign-off | not negative | +6.4 ps (FF, both modes); +7.3 ps at SS, +9.6 ps at TT | R17, 1ed244f |
+| Static drop per rail at the bump feed points | at most 3% | 2.52% (17.6 mV) on the worse rail, 95.4 mW | R17, 1ed244f |
+| DRC beyond a stock block's rules, LVS | none | none, LVS passes | R17, 1ed244f |
+| Slew and capacitance | within Liberty's limits | no pin over | R17, 1ed244f |
+| Port-register clock skew | within 5% of the period of the mean | 23.9 ps against 44.45 ps (func, SS), 0 of 241 port registers over | R17, 1ed244f |
+| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 10,630 pins over | R17, 1ed244f |
+| RTL against the final netlist, equivalence with the synthesized netlist | proved | both pass | R17, 1ed244f |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 99.5%; 29 of 30 and 20 of 20 | R17, 1ed244f |
+| Scan chains | at most 400 flops, one clock each | 28 chains of 202 to 395 flops, shift simulation passes | R17, 1ed244f |
+| SLVT share | at most 28% of cells | 10.5% of 75,545 cells | R17, 1ed244f |
+| Accumulate-loop setup slack, every lane, SS | not negative | worst 27.2 ps (lane 8), sign-off's SPEF | R17, 1ed244f |
+| Four-state reset simulation | no control output unknown | passes | R17, 1ed244f |
+| Sign-off, both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R17, 1ed244f |
 
 ## Status
 
@@ -66,28 +65,28 @@ the self-checking testbench (ten runs, all passing, coverage and mutants in CI),
 back end from a clean build folder to GDS: scan stitching with a delay buffer beside each chain head, a clock tree
 built from the floorplan and balanced after the tree, post-tree repair at both corners, repair after global route
 with a setup margin of 20 ps and a hold margin of 15 ps, a clean detailed route, fill, a power grid on M8 and M9 fed
-at the bumps, an ECO stage that repairs the last misses by threshold-voltage swaps, the whole sign-off run (SIGNOFF
-PASS on R16), the own checks and the hand-off views with their read-back. The seven cases of the review after the
-RTL freeze are in the design review document (RV-14 to RV-20), each with its outcome. `signoff/pending` is empty.
-`signoff run signoff/jaleo_nr.toml -D variant=eco --release` on R16 also ends SIGNOFF PASS (30 checks passed): each
-of the eight faults planted in the own checks makes its check fail, and the figures lie within 2% of
+at the bumps, an ECO stage that repairs the last misses by threshold-voltage swaps, the whole sign-off run, the own
+checks and the hand-off views with their read-back, all in one `make signoff` (R17). The seven cases of the review
+after the RTL freeze are in the design review document (RV-14 to RV-20), each with its outcome. `signoff/pending` is
+empty. `signoff run signoff/jaleo_nr.toml -D variant=eco --release` on R17 also ends SIGNOFF PASS (30 checks
+passed): each of the eight faults planted in the own checks makes its check fail, and the figures lie within 2% of
 `runs/signoff.csv`. Release 1.1 is described in `doc/release_notes.rst`.
 
 Open:
 
-- `make signoff` from a clean checkout and build folder at one commit has not yet run to its end. In R16 the flow
-  ran so from commit 9249d31 to GDS, and the ECO stage stopped in its buffering branch at its first command
-  (EST-0104); in R15 it had stopped in that branch's detailed route. R16 repeated R15's databases through global
-  placement and its tree to the digit, so the flow repeats with the thread count pinned.
 - The main flow alone ends one hold miss short: on R16's base variant sign-off reads hold -1.1 ps at FF on the chip
-  enable of weight bank 4: on extracted wires the SRAM's clock comes 18.2 ps after its launching flop's, against
-  2.6 ps in global route's estimate, and the data path is 8 ps shorter. Setup passes there at +25.0 ps. The ECO stage closes it by slowing the launching flop. R15's base variant had ended at setup -12.6 ps and hold
-  -2.3 ps on a chain head, both mended at their cause in R16.
-- The ECO stage's buffering branch (buffers, locked legalization, route of the touched nets) has not run to its end:
-  it stops at once with EST-0104, since `repair_design` asks for estimated parasitics and the session holds the
-  base variant's SPEF. R15 and R16 needed swaps only.
-- The clock tree spreads the registers over 104.4 ps at SS (356.6 to 461.0 ps), against the plan's aim of 30 ps about the median; the MAC
-  array's gated branches come latest (specification, section 16.2). Sign-off's clock checks pass.
+  enable of weight bank 4, and R17's ECO stage read the same on R17's base variant, whose database equals R16's. On extracted wires the SRAM's clock comes 18.2 ps after its launching
+  flop's, against 2.6 ps in global route's estimate. The estimate's capacitance on the register trunk's
+  double-spaced M4 and M5 wires is about 1.5 times the extraction's, and the SRAM branch runs on M6 and M7, where
+  the estimate matches (record R17, section 8). The ECO stage closes the miss by slowing the launching flop.
+- The ECO stage's buffering branch (buffers, locked legalization, route of the touched nets) has not run to its end.
+  Its stop at the first command (EST-0104, R16) is mended (commit 95cd708, after R17). Forced on R16's base variant,
+  the branch repaired, legalized and routed globally, and its detailed route then kept 1,099 spacing markers on M1
+  and M2 over the whole die after two passes of 17 minutes and was stopped (record R17, section 7). R15 to R17
+  needed swaps only.
+- The clock tree spreads the registers over 104.4 ps at SS (356.6 to 461.0 ps), against the plan's aim of 30 ps
+  about the median; the MAC array's gated branches come latest (specification, section 16.2). Sign-off's clock
+  checks pass.
 
 The weaknesses known so far are listed in `doc/verification.rst`.
 
@@ -96,9 +95,8 @@ The weaknesses known so far are listed in `doc/verification.rst`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model self-test, the four-state reset simulation,
 the sign-off command's design, bench, coverage and mutant checks (coverage at least 90% of lines and branches), the
 flow through global placement with its constraint, macro, supply and floorplan checks, and the sign-off command's
-early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 17 min 24 s at
-commit 7e2b2b9 (later commits changed documents only), with the end of the release sign-off run beside it for its
-first six minutes.
+early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 14 min 36 s at
+commit 95cd708 (later commits changed documents only), with the release sign-off run of R17 beside it.
 
 | Command | What it does |
 |---|---|
@@ -111,7 +109,7 @@ first six minutes.
 | `make handoff` | GDS, abstract LEF, Liberty of each corner (one session a corner), gate netlist, SPEF and the SDC of each mode, in `build/handoff/` |
 | `make own-checks` | Scan shift simulation, lane slack, Vt mix and clock skew (by region) on the final layout |
 | `make view-readback` | The hand-off views read back in a generated test top: pins, placement and port budgets at both corners |
-| `make slew-estimates`, `make clock-regions` | Probes for the run records: slew of the worst nets as estimated and as extracted; register clock arrivals by region, stock tree against the flow's |
+| `make slew-estimates`, `make clock-regions`, `make wire-rc-fit` | Probes for the run records: slew of the worst nets as estimated and as extracted; register clock arrivals by region, stock tree against the flow's; wire resistance and capacitance per layer fitted to the final SPEF against the estimate's values |
 
 `make signoff FLOW_CORES=12 FLOW_WORK=build/flowN` runs in a folder of its own; the thread count is pinned by
 `FLOW_CORES` (8 by default). A checkout without `runs/signoff.csv` records the run's figures there.
@@ -120,7 +118,7 @@ first six minutes.
 
 The project needs the following installed tools: `signoff` (the project's sign-off command, whose verdict alone
 signs the design off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout and gcc. `build/` holds every result and is not committed.
+Icarus Verilog, KLayout, gcc, and Python 3 with NumPy for `make wire-rc-fit`. `build/` holds every result and is not committed.
 
 ## Layout
 
