@@ -152,5 +152,5 @@ following table.
    * - RV-20
      - The ECO stage never ran to the end. On R09 it read sign-off's SPEF files of an earlier run, saw hold 15 ps worse than sign-off at the slow corner, and changed 500 cells for 48 hold buffers and 2 slew buffers. Its detailed route then worked over the whole die (2,793 and 1,203 markers, 39.9 GB) and ended on DRT-1231 in its third pass, 75 minutes in.
      - Partly fixed
-     - The stage starts from the base variant's routed database before fill and reads its final SPEF at both corners (an extraction in the session rewrote the routed wires of R13 and broke 12,174 nets for the router). It first swaps cells of each failing end's worst path to the next faster or slower threshold voltage, the launching flop last, keeping a swap only where the end gains and the other check keeps its margin at both corners. A swap keeps footprint and pins, so no placement or route follows. Only what swaps leave goes on to buffers, locked legalization and the route of the touched nets. On R15 the swaps alone (11 cells, 85 s) closed setup (-12.6 to +4.2 ps) and hold; on R16 three swaps, two of them flops, closed the one hold miss (-1.1 to +6.5 ps in the session, 103 s), and fill, final report and GDS took 12 more minutes. The buffering branch has not run to its end: on R15 its detailed route stopped on DRT-1231 after 20 minutes, and in R16, reached before flops could be swapped, it stopped at its first command with EST-0104 (each swap had marked its nets' parasitics as changed while the session held the SPEF). The stage now makes the placement estimate again and reads the SPEF over it before the branch (commit 95cd708); forced on R16's base variant, the branch ran through repair, legalization and global route, and its detailed route kept 1,099 spacing markers on M1 and M2 after two passes and was stopped (run record R17, section 7). In R17, one ``make signoff`` at 1ed244f, the stage made the three swaps of R16 in 77 s and needed no route
+     - The stage starts from the base variant's routed database before fill and reads its final SPEF at both corners (an extraction in the session rewrote the routed wires of R13 and broke 12,174 nets for the router). It first swaps cells of each failing end's worst path to the next faster or slower threshold voltage, the launching flop last, keeping a swap only where the end gains and the other check keeps its margin at both corners. A swap keeps footprint and pins, so no placement or route follows. Only what swaps leave goes on to buffers, locked legalization and the route of the touched nets. On R15 the swaps alone (11 cells, 85 s) closed setup (-12.6 to +4.2 ps) and hold; on R16 three swaps, two of them flops, closed the one hold miss (-1.1 to +6.5 ps in the session, 103 s), and fill, final report and GDS took 12 more minutes. The buffering branch has not run to its end: on R15 its detailed route stopped on DRT-1231 after 20 minutes, and in R16, reached before flops could be swapped, it stopped at its first command with EST-0104 (each swap had marked its nets' parasitics as changed while the session held the SPEF). The stage now makes the placement estimate again and reads the SPEF over it before the branch (commit 95cd708). Forced on R16's base variant, the branch then ran through repair, legalization and global route, and its detailed route kept 1,099 spacing markers on M1 and M2, which the router also reports on the flow's own clean route checked again, on the trunk's double-spacing rule. The stage now holds the nets' non-default rules aside for its route (commit 2e11368), and the forced branch then routed its 17 nets clean and reached GDS in 25 minutes, with SIGNOFF PASS on the result (run record R17, section 7). A change of a few hundred cells was not tried. In R17, one ``make signoff`` at 1ed244f, the stage made the three swaps of R16 in 77 s and needed no route
      - ``make eco`` in R15 and R16 and inside ``make signoff`` in R17, then the whole sign-off run on the variant ``eco`` (run records R15 to R17)

@@ -111,8 +111,8 @@ The following items stay open:
 
 - On the base variant, before the ECO stage, sign-off reads hold -1.1 ps at FF on the chip enable of weight bank 4;
   the release is the ECO variant.
-- The ECO stage's buffering branch has not run to its end. Its first stop (EST-0104) is mended after this release
-  (commit 95cd708); forced in a scratch test, its detailed route did not converge (run record R17, section 7).
+- The ECO stage's buffering branch has run to its end only in a forced scratch test, after two fixes made after this
+  release (commits 95cd708 and 2e11368, run record R17, section 7).
 
 6. Known limitations
 ====================

@@ -167,14 +167,15 @@ today.
   the release is still arriving.
 - A changed dense or GRU shift is not compared with the model, because the vectors hold outputs for one SHIFT. The
   shift_hold run checks a changed head shift against a value that the bench derives and the C model confirms.
-- The ECO stage's buffering branch (hold and slew buffers, locked legalization, route of the touched nets) has not run
-  to its end. In R16 it stopped at its first command, ``repair_design``, with EST-0104 (inconsistent parasitics
-  state), since each swap had marked its nets' parasitics as changed while the session held the SPEF. The stage now
-  makes the placement estimate again and reads the SPEF over it before the branch (commit 95cd708). Forced on R16's
-  base variant, the branch put in one hold buffer, legalized and routed 17 nets globally, and its detailed route kept
-  1,099 spacing markers on M1 and M2 over the whole die after two passes of 17 minutes, and was stopped (run record
-  R17, section 7). On R15 the route had stopped after 20 minutes with DRT-1231. R15 to R17 needed swaps only (11, 3
-  and 3 cells), which keep every routed wire.
+- The ECO stage's buffering branch (hold and slew buffers, locked legalization, route of the touched nets) has run to
+  its end only in a scratch test, with the branch forced on R16's base variant. In R16 it had stopped at its first
+  command with EST-0104, since each swap had marked its nets' parasitics as changed while the session held the SPEF,
+  and the stage now makes the placement estimate again and reads the SPEF over it (commit 95cd708). Its detailed
+  route then kept 1,099 spacing markers that the router also reports on the flow's own clean route checked again, on
+  the clock trunk's double-spacing rule; the stage now holds the nets' non-default rules aside for that route
+  (commit 2e11368). The forced test then routed its 17 nets clean in 25 minutes to GDS, and the whole sign-off run on it ended
+  SIGNOFF PASS (run record R17, section 7).
+  A change of a few hundred cells was not tried. R15 to R17 needed swaps only (11, 3 and 3 cells).
 - The ECO stage's hold swaps keep a margin of 5 ps in its session. Sign-off read R16's worst hold at +6.4 ps, on
   ``hwdata[21]`` into a staging register, an end that no swap touched.
 - The main flow alone ends one hold miss short (-1.1 ps at FF on the chip enable of weight bank 4, base variant of

@@ -79,11 +79,13 @@ Open:
   flop's, against 2.6 ps in global route's estimate. The estimate's capacitance on the register trunk's
   double-spaced M4 and M5 wires is about 1.5 times the extraction's, and the SRAM branch runs on M6 and M7, where
   the estimate matches (record R17, section 8). The ECO stage closes the miss by slowing the launching flop.
-- The ECO stage's buffering branch (buffers, locked legalization, route of the touched nets) has not run to its end.
-  Its stop at the first command (EST-0104, R16) is mended (commit 95cd708, after R17). Forced on R16's base variant,
-  the branch repaired, legalized and routed globally, and its detailed route then kept 1,099 spacing markers on M1
-  and M2 over the whole die after two passes of 17 minutes and was stopped (record R17, section 7). R15 to R17
-  needed swaps only.
+- The ECO stage's buffering branch (buffers, locked legalization, route of the touched nets) has run to its end only
+  in a scratch test, forced on R16's base variant, after two fixes made after R17 (commits 95cd708 and 2e11368): its
+  first command no longer stops with EST-0104, and its detailed route holds the nets' double-spacing rules aside,
+  which the router flagged 1,099 times on the flow's own clean route. It swapped five cells, put in one hold buffer,
+  routed 17 nets clean and ended, fill, final report and GDS included, in 25 minutes (record R17, section 7).
+  The whole sign-off run on that variant ended SIGNOFF PASS (hold +6.8 ps at FF). A few hundred changed cells were
+  not tried, and R15 to R17 needed swaps only.
 - The clock tree spreads the registers over 104.4 ps at SS (356.6 to 461.0 ps), against the plan's aim of 30 ps
   about the median; the MAC array's gated branches come latest (specification, section 16.2). Sign-off's clock
   checks pass.
@@ -95,8 +97,8 @@ The weaknesses known so far are listed in `doc/verification.rst`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model self-test, the four-state reset simulation,
 the sign-off command's design, bench, coverage and mutant checks (coverage at least 90% of lines and branches), the
 flow through global placement with its constraint, macro, supply and floorplan checks, and the sign-off command's
-early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 14 min 36 s at
-commit 95cd708 (later commits changed documents only), with the release sign-off run of R17 beside it.
+early checks on the placed database. In a fresh clone with an empty HOME it passed all seven steps in 12 min 29 s at
+commit 2e11368 (later commits changed documents only), with a sign-off run beside it, and in 14 min 36 s at 95cd708.
 
 | Command | What it does |
 |---|---|
