@@ -14,7 +14,8 @@ end (run R17), from synthesis through the ECO stage to the whole sign-off run, t
 and closed with `signoff: 0 steps failed`. Its sign-off run on the ECO variant ends SIGNOFF PASS, with 29 checks
 passed and five not applicable (no frozen files, no antenna rules in the kit, no rebuilt views, no hardened
 sub-block, the faults planted only at a release). R17 repeated the databases of R16 to the checksum. The main flow
-alone ends with one hold miss of 1.1 ps at FF, which the ECO stage closes by three threshold-voltage swaps.
+alone ends with one hold miss of 1.1 ps at FF, which the ECO stage closes by three threshold-voltage swaps. Later
+commits changed only the ECO stage's buffering branch, which R17 did not enter, a probe and documents.
 
 The picture shows the routed block of run R17, from the flow's final report of its ECO variant, scaled by
 `make doc-image`.
