@@ -20,7 +20,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set twin [$db findMaster $twin_name]
   if {$twin ne "NULL" && $twin ne ""} {
+    # Spare cells are dont-touch in the flow; the fault swaps them too, so
+    # the mark is lifted for the swap and set again after it.
+    set kept [$inst isDoNotTouch]
+    if {$kept} { $inst setDoNotTouch 0 }
     $inst swapMaster $twin
+    if {$kept} { $inst setDoNotTouch 1 }
     incr swapped
   }
 }
