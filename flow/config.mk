@@ -121,10 +121,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the smallest size whose slew at its registers stays within
 # CLOCK_GATE_SLEW ps on estimated wires (cts_finish.tcl; empty: ICGx5),
 # and a gate whose registers come more than CLOCK_GATE_LATE ps after the
-# median register is taken a size up at a time.
+# median register is taken a size up at a time. On R20's placement, sizes
+# within 65 ps gave the tree's cells 5.07 mW at SS against 5.21 mW with
+# every gate at ICGx5, and spread the registers over 293.6 to 334.4 ps
+# against 288.4 to 329.4 ps (probe g1, run record R19, section 12).
 export CLOCK_GATE_GROUP ?= 24
 export CLOCK_GATE_SPAN  ?= 30
-export CLOCK_GATE_SLEW  ?=
+export CLOCK_GATE_SLEW  ?= 65
 export CLOCK_GATE_LATE  ?= 12
 
 # Sign-off reads hold one corner at a time on extracted wires, and the
