@@ -238,7 +238,10 @@ view-readback:
 FLOW_SDC_FILE   := $(PROJECT_ROOT)/flow/jaleo_nr.sdc
 ECO_FROM        := $(FLOW_WORK)/results/asap7/jaleo_nr/base
 ECO_RESULTS     := $(FLOW_WORK)/results/asap7/jaleo_nr/eco
-ECO_HOLD_MARGIN ?= 5
+# Hold margin of the ECO's swaps: release 1.2 asks for +6.4 ps at FF at
+# sign-off, and with 5 ps R20 signed off at +5.5 ps (R21's flow report
+# read +3.7 ps on its ECO variant).
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 3
 ECO              = $(ORFS) FLOW_VARIANT=eco
 

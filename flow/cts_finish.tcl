@@ -152,6 +152,31 @@ set delay_buffer   BUFx2_ASAP7_75t_L
 set balance_tol    12.0
 set balance_passes 5
 
+# A delay buffer makes a branch's registers launch later. Where one of them
+# launches a path with less than launch_guard ps of setup slack on
+# estimated wires, the branch is delayed only to within launch_band ps
+# below the target, which keeps it inside the tree plan's 30 ps. On R21's
+# global route the host read return (u_weight_bus.host_channel_return_q
+# into u_weight_loader.read_pipe_q) was launched from a leaf that a 29.5 ps
+# delay buffer had taken from the early side of the median to the late
+# end of the spread, 34.6 ps after its capture.
+set launch_guard 40.0
+set launch_band  24.0
+
+# Worst setup slack of the paths that a branch's registers launch
+proc launch_slack {registers} {
+  set worst 1e9
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells [[$register getInst] getName]] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # Branch inputs: the clock pin of each clock gate on core_clk, and the input
 # of each tree buffer that drives registers with no gate between.
 proc branch_inputs {block} {
@@ -302,15 +327,16 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       }
     }
     if {[llength $registers] > 0} {
-      lappend branches [list $input [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+      lappend branches [list $input [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] $below]
     }
   }
   set sorted [lsort -real $arrivals]
   set target [lindex $sorted [expr {[llength $sorted] / 2}]]
 
-  set added 0
+  set added   0
+  set guarded 0
   foreach branch $branches {
-    lassign $branch input mean
+    lassign $branch input mean below
     set inst [$input getInst]
     lassign [center [$inst getBBox]] x y
 
@@ -321,6 +347,13 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     set missing [expr {$target - $mean}]
     if {$missing <= $balance_tol} {
       continue
+    }
+    if {[launch_slack $below] < $launch_guard} {
+      incr guarded
+      set missing [expr {$missing - $launch_band}]
+      if {$missing <= $balance_tol} {
+        continue
+      }
     }
     set stages [expr {max(1, int(round($missing / 16.0)))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -338,8 +371,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       incr added
     }
   }
-  utl::info FLW 317 [format "balancing pass %d: target %.1f ps, %d registers from %.1f to %.1f ps, %d delay buffers added" \
-    $pass $target [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $added]
+  utl::info FLW 317 [format "balancing pass %d: target %.1f ps, %d registers from %.1f to %.1f ps, %d delay buffers added, %d early branches held by their launch slack" \
+    $pass $target [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $added $guarded]
   if {$added == 0} {
     break
   }
@@ -552,6 +585,93 @@ dict for {sram entry} $sram_targets {
 }
 if {$restored > 0} {
   detailed_placement
+}
+
+# An SRAM still off by more than sram_tol then tries the taps that the
+# passes' model ranks best, each one connected and timed on estimated
+# wires, and keeps the one measured closest to its registers, the present
+# tap included. On R21's placement the passes left g_wbank[5] 42 ps late:
+# its buffer and wire took 58 ps against the 25 ps of the first guess, and
+# no tap within its reach of 60 um was ranked better than its own. Moves by
+# the model alone with a wider reach left several SRAMs 6 to 40 ps late
+# pass after pass, since far taps took more than the model's wire delay
+# and SRAMs on a shared tree net moved each other.
+set sram_tries 4
+
+proc sram_connect {buffer net x y} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set taps  [tree_taps $block]
+  set moved 0
+  dict for {sram entry} $sram_targets {
+    lassign $entry buffer target pin_x pin_y
+    set sram_inst [$block findInst $sram]
+    set clock_pin [$sram_inst findITerm clk]
+    set input     [$buffer findITerm A]
+    set now       [pin_arrival $clock_pin]
+    if {abs($now - $target) <= $sram_tol} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set delay   [expr {$now - [pin_arrival $input]}]
+    set wire_um [ord::dbu_to_microns [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]]
+    set reach   [ord::microns_to_dbu [expr {max(100.0, [dict get $sram_reach $sram])}]]
+
+    # The best-ranked load pin of each tree net within reach
+    set ranked {}
+    foreach candidate $taps {
+      lassign $candidate tap_net tap_arrival tap_x tap_y
+      set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
+      if {$distance > $reach || $tap_net eq [$input getNet]} {
+        continue
+      }
+      set tap_um [ord::dbu_to_microns $distance]
+      lassign [sram_buffer_place $tap_x $tap_y $pin_x $pin_y] x y
+      set buffer_um [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set cost   [expr {abs($tap_arrival + $delay + 0.1 * ($buffer_um - $wire_um) - $target) + 0.05 * $tap_um}]
+      set key    [$tap_net getName]
+      if {![dict exists $ranked $key] || $cost < [lindex [dict get $ranked $key] 0]} {
+        dict set ranked $key [list $cost $tap_net $tap_x $tap_y $tap_um]
+      }
+    }
+    set ranked [lrange [lsort -real -index 0 [dict values $ranked]] 0 [expr {$sram_tries - 1}]]
+
+    lassign [$buffer getLocation] best_x best_y
+    set best_net   [$input getNet]
+    set best_error [expr {abs($now - $target)}]
+    set best_um    -1
+    foreach candidate $ranked {
+      lassign $candidate cost tap_net tap_x tap_y tap_um
+      lassign [sram_buffer_place $tap_x $tap_y $pin_x $pin_y] x y
+      sram_connect $buffer $tap_net $x $y
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $clock_pin] - $target)}]
+      if {$error < $best_error} {
+        set best_net   $tap_net
+        set best_error $error
+        set best_um    $tap_um
+        lassign [list $x $y] best_x best_y
+      }
+    }
+    sram_connect $buffer $best_net $best_x $best_y
+    if {$best_um >= 0} {
+      incr moved
+    }
+    utl::info FLW 321 [format "round %d: %s %+.1f ps from its registers, %d taps tried, %.1f ps off on %s%s" \
+      $round $sram [expr {$now - $target}] [llength $ranked] $best_error [$best_net getName] \
+      [expr {$best_um >= 0 ? [format " (moved, %.1f um from its pin)" $best_um] : " (kept)"}]]
+  }
+  detailed_placement
+  if {$moved == 0} {
+    break
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -44,3 +44,20 @@ set_false_path -from [get_clocks hclk] -through [get_ports scan_in*] -to [get_cl
 # routed tree to its far loads. Nets of more than 24 loads become buffer
 # trees, which keeps each routed tree short.
 set_max_fanout 24 [current_design]
+
+# The host read return (u_weight_bus.host_channel_return_q into
+# u_weight_loader.read_pipe_q) selects a word from the channels across the
+# block, and its long select and mux nets came out of detailed routing far
+# heavier than global route's estimate. In R21 its worst end read +43.9 ps
+# at SS on that estimate and -23.7 ps on the routed block's extraction: the
+# OA211x2 mux output drove 14.8 fF in place of 9.8 fF, the select
+# inverter 13.0 fF in place of 11.1 fF, and the path's cells took 59.9 ps
+# more, so repair after global route, whose margin is 30 ps, never touched
+# it. The flow times the path to 40 ps less than the period (the max delay
+# counts the clock latencies, uncertainty and setup time as the period
+# does; a report on R21's extraction gave the slack less the difference).
+# Sign-off's constraints keep the full period; this only asks more of the
+# flow.
+set_max_delay 849 \
+  -from [get_pins -of_objects [get_cells u_weight_bus.host_channel_return_q*] -filter "lib_pin_name == CLK"] \
+  -to   [get_pins -of_objects [get_cells u_ahb_regs.u_weight_loader.read_pipe_q*] -filter "lib_pin_name == D"]
