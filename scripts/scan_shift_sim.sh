@@ -25,7 +25,9 @@ verdict() {
 # -----------------------------------------------------------------------------
 
 bench=$project_root/tests/scan/scan_shift_tb.sv
-gate_models=("$project_root/tests/scan/ICGx1_ASAP7_75t_L.sv" "$project_root/tests/scan/ICGx5_ASAP7_75t_L.sv")
+# The flow sizes clock gates from ICGx2 to ICGx5 (cts_finish.tcl); R21's
+# final netlist, with ICGx2 and ICGx3 in it, stopped the compile here.
+gate_models=("$project_root"/tests/scan/ICGx[1-5]_ASAP7_75t_L.sv)
 library_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 for file in "$netlist" "$chain_file" "$bench" "${gate_models[@]}"; do
