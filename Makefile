@@ -242,7 +242,11 @@ ECO_RESULTS     := $(FLOW_WORK)/results/asap7/jaleo_nr/eco
 # sign-off, and with 5 ps R20 signed off at +5.5 ps (R21's flow report
 # read +3.7 ps on its ECO variant).
 ECO_HOLD_MARGIN ?= 10
-ECO_SETUP_MARGIN ?= 3
+# Setup margin of the ECO's swaps: release 1.2 asks for +25 ps at SS. On
+# R21's routed base (setup -26.5 ps, hold +3.7 ps at FF in the flow's
+# report) margins of 25 and 10 took 70 swaps and 87 s, and ended at +25.0 ps
+# and +8.7 ps in the ECO's session, with no route.
+ECO_SETUP_MARGIN ?= 25
 ECO              = $(ORFS) FLOW_VARIANT=eco
 
 .PHONY: eco
