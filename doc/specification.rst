@@ -673,7 +673,10 @@ saturates, in the shared functions of ``jaleo_pkg``. Clock crossings are bounded
 ``set_max_delay -ignore_clock_latency`` and have no hold check. A scan input has a budget on each clock, since a
 chain of either clock may start at it; its ``hclk`` budget into a ``core_clk`` chain head is no crossing, and the
 flow's SDC leaves that combination out of the bound, so that hold repair can add delay to the link (sign-off's SDC
-keeps the bound, which the routed links meet by far). The block is flat, so there is no hierarchy to time flat.
+keeps the bound, which the routed links meet by far). The flow's SDC also times the host read return
+(``u_weight_bus.host_channel_return_q`` into ``u_weight_loader.read_pipe_q``) 40 ps short of the period, since its
+long select and mux nets came out of detailed routing far heavier than the global route's estimate (run record R21,
+section 3); sign-off's SDC keeps the full period. The block is flat, so there is no hierarchy to time flat.
 
 12.1 Clock distribution
 -----------------------
@@ -685,9 +688,12 @@ and the ten SRAMs. The tree has the following parts.
 Part                   Plan
 =====================  =========================================================================================
 Clock gates            Before the tree, each clock gate is cloned at its registers, in groups of at most 24
-                       registers within 30 um (x plus y). Every clone is an ICGx5 at the middle of its group
-                       and takes the gate's enable and test enable, so a gate drives its registers directly, as
-                       a leaf buffer does. On R17's placement the 195 gates became 606
+                       registers within 30 um (x plus y). Every clone stands at the middle of its group and
+                       takes the gate's enable and test enable, so a gate drives its registers directly, as
+                       a leaf buffer does. On R17's placement the 195 gates became 606. After the tree each
+                       gate takes the smallest size from ICGx2 to ICGx5 whose slew at its registers stays
+                       within 65 ps on estimated wires at SS, and one size up at a time while its registers
+                       come more than 12 ps after the median (R21: 368 ICGx2, 243 ICGx3, 12 ICGx4)
 Trunk                  Built by the tree builder on the ``core_clk`` and ``hclk`` port nets alone, with BUFx4,
                        BUFx8 and BUFx12f cells (LVT). The clock gates are its macro sinks, in clusters of at
                        most four within 40 um, and the free registers its register sinks, in clusters of at
@@ -696,11 +702,16 @@ Trunk                  Built by the tree builder on the ``core_clk`` and ``hclk`
 Balance                After the tree, each branch (a gate, a leaf buffer, or a register hung on a trunk net)
                        that comes more than 12 ps before the median register arrival gets a chain of BUFx2
                        cells at its input. Late branches are left as they are, since feeding them from earlier
-                       tree nets loaded those nets and made other branches late
-SRAM clocks            Each SRAM clock pin has its own BUFx12f, placed at the tree net that brings the pin
-                       nearest the mean arrival of the ``core_clk`` registers that launch into it and driving
-                       the wire to the pin. The tap is chosen on the delays measured from tap to pin, and the
-                       best tap seen in five passes is kept
+                       tree nets loaded those nets and made other branches late. A branch whose registers
+                       launch a path with less than 40 ps of setup slack on estimated wires is brought only
+                       to within 24 ps below the median, so that a delay buffer does not make a critical
+                       launch late
+SRAM clocks            Each SRAM clock pin has its own BUFx12f, taken off an ungated tree net at one of its
+                       load pins, the one that brings the SRAM pin nearest the mean arrival of the ``core_clk``
+                       registers that launch into it. The buffer stands at the tap, or half way to the pin
+                       where the tap lies more than 40 um from it. Five passes correct the tap on the delays
+                       measured from tap to pin, and an SRAM still more than 6 ps off then tries the four taps
+                       that the passes' model ranks best, each timed on estimated wires, and keeps the best
 Wire rule              The trunk's upper nets and the SRAM clock nets carry double spacing from M3 up. On M1
                        and M2, where the wires reach the pins beside the rails, they keep the LEF's spacing
 =====================  =========================================================================================

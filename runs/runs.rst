@@ -27,6 +27,7 @@ R17   1ed244f    make signoff         24     +25.0         0.0           +6.4   
 R18   005768d    Tree stage, stopped  24     n/a           n/a           n/a    n/a       n/a    60,921 um2
 R19   bcbac41    make signoff         24     +3.5          0.0           +5.5   0         0      60,921 um2
 R20   902a076    make signoff         24     +3.5          0.0           +5.5   0         0      60,921 um2
+R21   526e5df    make signoff         24     +3.9          0.0           +5.3   0         0      60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -46,4 +47,6 @@ R17 is one ``make signoff`` at 1ed244f from a fresh clone to its end, timed by s
 repeated R16's databases to the checksum.
 R18 was stopped after its tree stage. R19 and R20 are one ``make signoff`` each from a fresh clone, timed by sign-off
 on the ECO variant; R20 repeated R19 with equal figures after the machine was replaced, and its release check failed
-on the planted SLVT fault at the spare cells (run record R19, sections 11 and 12).
+on the planted SLVT fault at the spare cells (run record R19, sections 11 and 12). R21 is one ``make signoff`` from
+a fresh clone, timed by sign-off on its ECO variant; its own checks failed on the scan shift simulation's compile
+(run record R21).
