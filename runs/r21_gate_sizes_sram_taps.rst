@@ -78,7 +78,8 @@ The ECO stage (margins 5 ps hold, 3 ps setup) made 19 threshold-voltage swaps, n
 setup +3.3 ps and hold +5.2 ps in its own session. An ECO of the same base with margins of 10 ps hold and 25 ps
 setup, run after the sign-off in a variant of its own (``eco25``), made 70 swaps in 87 s, needed no route, and ended
 at setup +25.0 ps at SS and hold +8.7 ps at FF in its session; the flow's final report on it read +25.0 ps and
-+7.2 ps.
++7.2 ps. Sign-off on that variant, run with ``--only timing,power`` into a folder of its own (SIGNOFF PARTIAL, 9
+checks passed, none failed), read setup +25.3 ps at SS in func, hold +8.7 ps at FF in both modes, and 95.466 mW.
 
 4. Sign-off
 ===========
