@@ -174,22 +174,22 @@ outcome is given in the following table.
    * - RV-21
      - The clock tree misses its own plan by a factor of three. R17 spread ``core_clk`` over 104.4 ps at SS (356.6 to 461.0 ps) against the plan's 30 ps about the median and 450 ps of insertion, and the MAC array's regions over 78 and 80 ps. The tree builder put two buffer levels under every clock gate, so a gated register sat two cells deeper than a free one, and the balancing patched that with 261 delay buffers and branch moves.
      - Partly fixed
-     - Each clock gate is cloned at its registers (24 within 30 um) and the tree built on the port nets (commit b1a3ce1, bcbac41). R19 and R20: every register within 24.5 ps of the median at SS, insertion 345.0 ps. Clock power rose to 5.05 mW (target below 4.92); probes of fewer and smaller gates are in run record R19, section 12.
+     - Each clock gate is cloned at its registers (24 within 30 um) and the tree built on the port nets (commit b1a3ce1, bcbac41). R19 and R20: every register within 24.5 ps of the median at SS, insertion 345.0 ps. Clock power rose to 5.05 mW (target below 4.92); probes of fewer and smaller gates are in run record R19, section 12. Gates sized by slew from ICGx2 up (526e5df) saved 0.01 mW of sign-off's clock figure in R21 (5.04 mW), and R21's south region reached 31.2 ps after its median; R22's figures are in run record R22, section 7. The clock power target is still missed.
      - ``make clock-skew`` and ``runs/probes/clock_regions.tcl`` on sign-off's SPEF (run record R19)
    * - RV-22
      - The flow's wire estimate does not match the extraction. The estimate's capacitance on the trunk's double-spaced M4 and M5 wires is about 1.5 times the extraction's, so each SRAM tap, chosen on estimated wires, landed late on extracted ones and the base variant ended with hold -1.1 ps at FF on weight bank 4's chip enable. The platform's resistance is 1.1 to 1.6 times the extraction's, so the setup margin at global route stood in for an unknown part of the estimate's error.
      - Open
-     - The estimate takes the fitted values of ``flow/set_rc.tcl`` (commit 659aa10). The base variant still misses setup by 36.1 ps at SS on the host read return, whose capturing gate sits on the tree builder's second tree 43 ps before its launching register; three SRAMs missed 10 ps at FF (a fix is committed at 401e9a4, not yet run).
+     - The estimate takes the fitted values of ``flow/set_rc.tcl`` (commit 659aa10). On R21 the host read return lost 67.6 ps from global route's estimate to the extraction: its launching leaf sat behind a balancing delay buffer, and its long select and mux nets extracted up to 1.5 times the estimate (run record R21, section 3). The balancing now holds such launches early, and the flow's SDC times the path 40 ps short of the period (12f7473). R22's base variant signs off setup at +27.4 ps (R20: -36.1 ps) but misses hold by 0.019 ps at FF on weight bank 4's chip enable and slew on one scan input (327.4 ps against 320 ps), so the target of no miss is still open. The SRAM taps are tried and timed after the tree stage's passes (12f7473); R22's SRAM figures are in run record R22, section 7.
      - ``runs/probes/slack_estimate.tcl``, ``path_compare.tcl`` and ``sram_clocks.tcl`` (run record R19)
    * - RV-23
      - The trunk's non-default rule is not met, and the ECO route drops it. Checked again with no change, R16's clean routed base gave 1,099 double-spacing markers at M1 and M2 pins and rails on 373 of the 408 nets that carry the rule, and the ECO stage's route held the rules aside (commit 2e11368), so a clock net that an ECO rerouted lost its spacing.
      - Partly fixed
-     - The rule starts at M3 (commit d894eab) and the ECO route keeps it (2e11368 reverted). The re-check of a routed base with no change has not been run.
-     - ``runs/probes/drt_recheck.tcl`` (not yet run)
+     - The rule starts at M3 (commit d894eab) and the ECO route keeps it (2e11368 reverted). The re-check of R21's routed base with no change was stopped by the kernel for lack of memory 30% into its first pass, with one marker reported until then (R16: 1,099 over the block); it has not been run to its end.
+     - ``runs/probes/drt_recheck.tcl`` (run record R21, section 7; incomplete)
    * - RV-24
      - The block has no spare cells, so a fault found after tape-out cannot be mended in metal.
-     - Fixed, with one open miss
-     - 57 groups of 14 cells (798) after the tree, every register within 30.7 um of a group (R19). The release check's planted fault that swaps every cell to SLVT stops at the dont-touch spares (ODB-0368, run R20), which is open.
+     - Fixed
+     - 57 groups of 14 cells (798) after the tree, every register within 30.7 um of a group (R19 to R22). The release check's planted fault that swaps every cell to SLVT stopped at the dont-touch spares (ODB-0368, run R20); the fault now lifts a spare's dont-touch mark for its swap and sets it again (a2ac488), and builds on R21's database (846,385 cells swapped). R22's release check is in run record R22, section 9.
      - ``make check-final``, sign-off's structure and placement checks (R19, R20)
    * - RV-25
      - The release notes named release 1.1's commit as the commit that holds the notes, so an integrator could not rebuild an earlier release by checking its commit out.

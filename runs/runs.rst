@@ -28,6 +28,7 @@ R18   005768d    Tree stage, stopped  24     n/a           n/a           n/a    
 R19   bcbac41    make signoff         24     +3.5          0.0           +5.5   0         0      60,921 um2
 R20   902a076    make signoff         24     +3.5          0.0           +5.5   0         0      60,921 um2
 R21   526e5df    make signoff         24     +3.9          0.0           +5.3   0         0      60,921 um2
+R22   f76d659    Sign-off, ECO        24     +27.5         0.0           +10.5  0         0      60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -49,4 +50,5 @@ R18 was stopped after its tree stage. R19 and R20 are one ``make signoff`` each 
 on the ECO variant; R20 repeated R19 with equal figures after the machine was replaced, and its release check failed
 on the planted SLVT fault at the spare cells (run record R19, sections 11 and 12). R21 is one ``make signoff`` from
 a fresh clone, timed by sign-off on its ECO variant; its own checks failed on the scan shift simulation's compile
-(run record R21).
+(run record R21). R22's ``make signoff`` stopped in its ECO stage for lack of memory; the ECO stage and the later steps
+were run by hand, and it is timed by sign-off on its ECO variant (run record R22).

@@ -17,13 +17,18 @@ sub-block, the faults planted only at a release). R17 repeated the databases of 
 give release 1.1.
 
 Since 1ed244f, main holds the flow of release 1.2, which is not yet released. It estimates wires with values fitted
-to the extraction, clones each clock gate at its registers so that the tree reaches every register through one cell
-below the trunk, keeps the tree's wire rule from M3 up and through the ECO route, adds 798 spare cells in 57 groups,
-and keeps 30 ps of setup margin after global route. One `make signoff` of it at commit bcbac41 (run R19) ended with
-`signoff: 0 steps failed` and SIGNOFF PASS (28 checks) in 1 h 38 min. Its clock tree meets the plan (every register
-within 24.5 ps of the median at SS, against 75.5 ps in R17, insertion at most 345 ps), but release 1.2's own targets
-are not all met: setup is +3.5 ps at SS and hold +5.5 ps at FF on the ECO variant, the main flow alone misses setup by
-36.5 ps on the host read return, and three SRAMs lie 14 to 32 ps from their launching registers (run record R19). Run R20 repeated R19 at commit 902a076 with equal figures, and its release check failed: the planted fault that swaps every cell to SLVT stops at the dont-touch spare cells (ODB-0368). Commit 401e9a4 changes the SRAM clock taps and adds clock gate sizing (off by default); no full run has used it.
+to the extraction, clones each clock gate at its registers and sizes it by slew, balances the tree while holding
+early the branches that launch critical paths, times each SRAM's clock tap on estimated wires, keeps the tree's wire
+rule from M3 up and through the ECO route, adds 798 spare cells in 57 groups, and gives the ECO stage margins of 25 ps
+for setup and 10 ps for hold. Run R22 built it at commit f76d659 from a fresh clone; its `make signoff` was stopped by
+the kernel for lack of memory in the ECO stage's detailed route, when a second sign-off run had been started beside
+it, and the ECO stage and the remaining steps were then run by hand (run record R22, section 1). Its sign-off run on
+the ECO variant ends SIGNOFF PASS (28 checks) with setup +27.5 ps at SS, hold +10.5 ps at FF and 95.365 mW, which meet
+release 1.2's slack and total power targets. Still missed: the main flow alone (R22's base variant misses hold by
+0.019 ps at FF and one slew pin by 7.4 ps; its setup is +27.4 ps), the clock tree's share of power (5.01 mW against
+less than 4.92 mW), the SRAM clocks at FF (six SRAMs 10.4 to 24.4 ps from their registers), two regions 1.3 and 2.3 ps
+outside the tree plan's 30 ps, and the wire rule's re-check on a routed base, which has not run to its end. Release
+1.2 needs one uninterrupted `make signoff` at its commit; none has run yet at f76d659.
 
 The picture shows the routed block of run R17, from the flow's final report of its ECO variant, scaled by
 `make doc-image`.
