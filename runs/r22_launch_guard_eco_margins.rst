@@ -171,3 +171,12 @@ than the registers' cell delay does; the tree stage does not look at FF. The tar
 ============================
 
 ``runs/probes/drt_recheck.tcl`` needs about 37 GB and must run alone; it was not run on R22.
+
+9. Release check
+================
+
+``signoff run signoff/jaleo_nr.toml -D flow=build/flow -D variant=eco --release`` ran after the hand-off views and the
+recorded sign-off run, and ended SIGNOFF PASS with 30 checks passed, faults and record included: all eight planted
+faults were caught, the SLVT swap among them, which now builds with the spare cells in place. A first release check,
+started while the hand-off views were still being written, failed its faults check because the clean copy of
+``view-readback`` found no hand-off netlist, and its record check on R20's figures; it is not counted.

@@ -24,7 +24,7 @@ for setup and 10 ps for hold. Run R22 built it at commit f76d659 from a fresh cl
 the kernel for lack of memory in the ECO stage's detailed route, when a second sign-off run had been started beside
 it, and the ECO stage and the remaining steps were then run by hand (run record R22, section 1). Its sign-off run on
 the ECO variant ends SIGNOFF PASS (28 checks) with setup +27.5 ps at SS, hold +10.5 ps at FF and 95.365 mW, which meet
-release 1.2's slack and total power targets. Still missed: the main flow alone (R22's base variant misses hold by
+release 1.2's slack and total power targets, and its release check (`--release`) ends SIGNOFF PASS with 30 checks, all eight planted faults caught. Still missed: the main flow alone (R22's base variant misses hold by
 0.019 ps at FF and one slew pin by 7.4 ps; its setup is +27.4 ps), the clock tree's share of power (5.01 mW against
 less than 4.92 mW), the SRAM clocks at FF (six SRAMs 10.4 to 24.4 ps from their registers), two regions 1.3 and 2.3 ps
 outside the tree plan's 30 ps, and the wire rule's re-check on a routed base, which has not run to its end. Release
