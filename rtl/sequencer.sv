@@ -402,7 +402,10 @@ module sequencer
 
     // A frame's first slot needs rows 0 and 1, so one cycle reads row 0
     // before it. The fill waits for the start conditions, because the host
-    // may still be writing the banks.
+    // may still be writing the banks. Run and the host write hold come from
+    // the fabric side and can fall in the cycle after the fill; the window
+    // then empties again, so that row 0 is read anew in the cycle before the
+    // frame starts and holds any row committed in between.
     assign fill        = !bias_slot_q && window_q == WINDOW_EMPTY && (in_sweep_q || start_ok);
     assign row_read    = fill || (go && window_q != WINDOW_FULL);
     assign row_advance = window_q == WINDOW_HIGH;
@@ -439,6 +442,8 @@ module sequencer
         end
       end else if (fill) begin
         window_q <= WINDOW_HIGH;
+      end else if (!frame_active_q && !in_sweep_q) begin
+        window_q <= WINDOW_EMPTY;
       end
     end
 
