@@ -87,10 +87,11 @@ and M9. The SoC places its process and thermal monitor there.
 ----------
 
 ``core_clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and every crossing is inside the
-block. Both enter on the south edge, and each drives its own tree. The insertion delay and skew of R16 are given in
-the following table. The mean is the one from which the port budgets count, midway between the early and late
-arrival. The range and skew are of the late arrival at the register clock pins, SRAMs aside, with sign-off's
-parasitics.
+block. The limit on their ratio, and the shortest ``core_rst_n`` pulse at a slow ``hclk``, are given in the Jaleo-NR
+interface, section 1. Both clocks enter on the south edge, and each drives its own tree. The insertion delay and
+skew of R16 are given in the following table. The mean is the one from which the port budgets count, midway between
+the early and late arrival. The range and skew are of the late arrival at the register clock pins, SRAMs aside, with
+sign-off's parasitics.
 
 ==========  ======  ==========  =====================  =========  ==============================
 Clock       Corner  Mean (ps)   Register range (ps)    Skew (ps)  SRAM clock pins (ps)
@@ -117,11 +118,12 @@ input. Either reset may be applied alone, and the other domain keeps working, as
 ==================  ===================================================================================
 Reset alone         Effect
 ==================  ===================================================================================
-``core_rst_n``      Frames in flight are dropped, the slots and the queue emptied and the frame counters
-                    cleared, so history and GRU state read as zero. The stream ports accept no transfer
-                    until two ``core_clk`` cycles after the release. SHIFT returns to 0x00080808 and must be
-                    written again. Other registers keep their values. Memory and SHIFT accesses get ERROR until
-                    STATUS.core_reset reads 0, and register accesses are served.
+``core_rst_n``      Frames in flight are dropped, the slots and the queue emptied and the frame
+                    counters cleared, so history and GRU state read as zero. The stream ports accept no
+                    transfer until shortly after the release (Jaleo-NR interface, section 5). SHIFT
+                    returns to 0x00080808 and must be written again. Other registers keep their values.
+                    Memory and SHIFT accesses get ERROR until STATUS.core_reset reads 0, and register
+                    accesses are served.
 ``hresetn``         Registers other than SHIFT return to their reset values, so ``run`` and IRQ_ENABLE are 0
                     and ``irq`` is low. SHIFT keeps its value. The core finishes the frame in progress with
                     the shifts that it started with and starts no queued frame. No AHB transfer is accepted

@@ -9,7 +9,9 @@ The function behind the ports is given in the Jaleo-NR specification.
 ========
 
 The ports are grouped by interface in the following table. Stream ports are timed on ``core_clk``, AHB-Lite ports
-and ``irq`` on ``hclk``.
+and ``irq`` on ``hclk``. The clock frequencies in the table are the rated ones. ``hclk`` may run at most as fast as
+``core_clk``. Where ``hclk`` is slower than a quarter of ``core_clk``, ``core_rst_n`` must be held low for at least
+one ``hclk`` period.
 
 ====================  =====  ========  ==========  ========================================================
 Port                  Dir    Width     Clock       Description
@@ -61,16 +63,22 @@ The outcomes at the input are given in the following table.
 Case                                         Outcome
 ===========================================  =================================================================
 First beat of stream s while slot s is busy  The beat is taken into the two-entry input buffer and held there.
-                                             ``s_axis_tready`` then falls and stays low until the slot is free.
-                                             Beats of other streams behind it wait too.
+                                             ``s_axis_tready`` then falls. A first beat held in the input buffer
+                                             enters its slot when the slot is free and ``run`` is 1, and
+                                             ``s_axis_tready`` stays low until then. Beats of other streams
+                                             behind it wait too.
 First beat while ``run`` is 0                ``s_axis_tready`` stays low until ``run`` is 1.
 TLAST before beat 127                        The frame is dropped with that beat. IRQ_STATUS.frame_error[s]
                                              is set and the slot is free again.
 No TLAST on beat 127                         The frame is dropped. The following beats are discarded up to and
                                              including the next beat with TLAST. frame_error[s] is set.
-TUSER changes within a frame                 The frame of the first beat's stream is dropped. The following
-                                             beats are discarded up to and including the next beat with TLAST.
-                                             frame_error is set for the first beat's stream.
+TUSER changes within a frame                 The frame of the first beat's stream is dropped. The beat with the
+                                             new TUSER and the beats after it are discarded up to and including
+                                             the next beat with TLAST, which may be that beat. frame_error is
+                                             set for the first beat's stream.
+Beat held in the input buffer                The beat is checked when it leaves the buffer, so a drop that it
+                                             causes, and its frame_error, come then. This can be long after its
+                                             handshake.
 ``run`` cleared within a frame or a discard  The rest of the frame is taken. Beats being discarded are still
                                              taken up to and including the next beat with TLAST.
 Core reset                                   ``s_axis_tready`` is low during the reset. A frame in flight is
@@ -110,16 +118,27 @@ Address                Region              Access
 0x10000 to 0x107FF     State memory        Word w at 0x10000 + 8w, low half at +0, high half at +4
 0x10800 to 0x17FFF     Reserved            ERROR
 0x18000 to 0x18017     Registers           Section 4
-0x18018 to 0x1FFFF     Reserved            Reads 0, writes ignored, OKAY
+0x18018 to 0x1FFFF     Reserved            Reads 0, writes ignored, OKAY with no wait state
 =====================  ==================  ================================================================
 
-A write to word 0 to 6 of a weight row, or to the low half of a state word, goes into the staging register and
-completes with no wait state. A write to word 7 of a weight row, or to the high half of a state word, writes the
-whole row or word (staging and the written data) into the memory at the row of that address, and completes once the
-core has taken the data. A row is therefore written with word 7 last. The row addresses of words 0 to 6 are not
-compared, and one staging register serves weight rows and state words, so a commit writes whatever the staging
-register holds. A read returns the addressed 32 bits of the row or word read from memory at that time, in about ten
-``hclk`` cycles.
+Weight and state writes pass through a staging register of eight 32-bit words. The staging word that each write
+loads, and what it then writes, are given in the following table.
+
+==============================  ============  ===================================================================
+Write                           Staging word  Effect
+==============================  ============  ===================================================================
+Weight row, word i (0 to 6)     i             Completes with no wait state
+Weight row, word 7              7             Staging words 0 to 7 written into the row of that address
+State word, low half            0             Completes with no wait state
+State word, high half           1             Staging words 0 and 1 written into the state word of that address
+SHIFT                           7             SHIFT loaded from staging word 7 (section 4)
+==============================  ============  ===================================================================
+
+A row commit, a state write and a SHIFT write load their staging word as the write is sent, also when the write is
+refused (section 3.2), and complete once the core has answered. The other staging words are kept. A row is
+therefore written with word 7 last. The row addresses of the staged words are not compared, and one staging register
+serves weight rows and state words, so a commit writes whatever the staging register holds. A read returns the
+addressed 32 bits of the row or word read from memory at that time, in about ten ``hclk`` cycles.
 
 Staging writes wait only after a fabric reset or after an access cut short by a core reset. The interface then
 waits until four ``hclk`` cycles have passed since the reset or the cut and the core side of the access handshake
@@ -136,11 +155,12 @@ The following table gives the outcome where requests meet.
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-Row commit or state write while a frame is     Two-cycle ERROR, and nothing is written. The staging register
-processed                                      keeps its words, so a later write of word 7 commits the row.
-                                               Staging writes (words 0 to 6) are not affected.
-SHIFT write while a frame is processed         Two-cycle ERROR, and SHIFT keeps its value. Staged words 0 to 6
-                                               of a row are kept.
+Row commit or state write while a frame is     Two-cycle ERROR, and nothing is written. Staging word 7 (row) or
+processed                                      1 (state word) has taken the refused data and the other staging
+                                               words are kept (section 3.1), so repeating the write commits the
+                                               row or word. Staging writes (words 0 to 6) are not affected.
+SHIFT write while a frame is processed         Two-cycle ERROR, and SHIFT keeps its value. Staging word 7 has
+                                               taken the refused data, and words 0 to 6 are kept.
 SHIFT read while a frame is processed          Allowed. It returns the value that the frame uses.
 Frame start while a row commit, state write    The frame waits until the write is done.
 or SHIFT write is served
@@ -148,6 +168,11 @@ Weight read while frames run                   Allowed. The read waits for a cyc
                                                not use the bank's channel.
 State memory read while frames run             Allowed. The read takes a cycle in which the core does not use
                                                the memory. The order against the core's own accesses is free.
+Host write to the feature words (state words   Not refused while no frame is processed. A write to the feature
+0x40 to 0x6F) of a stream whose frame is       words of a stream whose frame is received or queued is used by
+received or queued                             that frame, which uses what the words hold at its start. The
+                                               order of the write against the feature stage's write of the same
+                                               word is free.
 Memory or SHIFT access during a core reset     ERROR response, staging writes included. An access in flight
                                                when the core reset is asserted completes with ERROR, and a write
                                                may or may not be done.
@@ -157,7 +182,10 @@ First transfer after ``core_rst_n`` rises      A memory or SHIFT access gets ERR
                                                0, and is served after that.
 Restart of stream s                            CTRL.restart[s] stays 1 until the counter is cleared, which is in
                                                the first cycle in which slot s is empty. A restart written while
-                                               one is pending adds one more restart.
+                                               one is pending adds one more restart. Each restart clears the
+                                               counter in an empty cycle of slot s of its own, so when the
+                                               stream's next frame enters the slot at once, the second restart
+                                               acts after that frame.
 =============================================  ================================================================
 
 4. Registers
@@ -190,8 +218,10 @@ the core reset is released.
 STATUS.slot_busy shows the slots. These status bits lag the core by up to three ``hclk`` cycles.
 
 IRQ_STATUS.frame_done[s] is set when the last beat of a frame of stream s has been sent, and frame_error[s] when a
-frame of stream s was dropped, in both cases within 16 ``hclk`` cycles of the event. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are
-both set. An event that occurs in the cycle of the clearing write leaves the bit set.
+frame of stream s was dropped, in both cases within 16 ``hclk`` cycles of the event. A frame dropped by a core reset
+sets no frame_error. An event that occurs while ``hresetn`` is low sets its bit after the release, however long the
+reset lasts. Writing 1 clears a bit. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are both set. An
+event that occurs in the cycle of the clearing write leaves the bit set.
 
 SHIFT holds the requantization shifts. It is kept in the core domain and returns to 0x00080808 on a core reset only,
 so firmware writes it again after each core reset. A fabric reset leaves it unchanged, and a read after a fabric
@@ -219,18 +249,20 @@ A reset of one domain alone leaves the other working. The following table gives 
 ===================  ===================================================================================
 Reset                Effect
 ===================  ===================================================================================
-``core_rst_n``       Frames in flight dropped, slots, queue and input buffer empty, frame counters cleared.
-                     Stream ports accept no transfer from the first ``core_clk`` edge after ``core_rst_n``
-                     falls until two cycles after it rises. SHIFT returns to 0x00080808, and the other
-                     registers are unchanged. Memory and SHIFT accesses return ERROR, except a read whose data
-                     had already crossed back, which completes with OKAY and correct data. A pending restart
+``core_rst_n``       Frames in flight dropped, slots, queue and input buffer empty, frame counters
+                     cleared. Stream ports accept no transfer from the first ``core_clk`` edge after
+                     ``core_rst_n`` falls, and take no beat on the first three ``core_clk`` edges after
+                     it rises. SHIFT returns to 0x00080808, and the other registers are unchanged.
+                     Memory and SHIFT accesses return ERROR, except a read whose data had already
+                     crossed back, which completes with OKAY and correct data. A pending restart
                      completes after the reset.
 ``hresetn``          Registers other than SHIFT at reset values, so run is 0 and no interrupt is pending.
                      SHIFT is unchanged, and a read of it returns the core's value. The core finishes the
                      frame whose processing has started, with the shifts it started with, and starts no
                      queued frame. STATUS.active falls after that frame's last beat, and row commits, state
                      writes and SHIFT writes get ERROR until then. Memory contents are unchanged, and a memory
-                     or SHIFT write in flight is either done whole or not done.
+                     or SHIFT write in flight is either done whole or not done. A restart pending when
+                     ``hresetn`` falls may or may not be done.
 ===================  ===================================================================================
 
 6. Test

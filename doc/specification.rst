@@ -349,12 +349,12 @@ the host turns into ERROR, and the sequencer starts no frame while a write is se
 mixes old and new weights, states or shifts, and a write never meets a sweep in a bank. STATUS.active shows a frame
 in process.
 
-SHIFT is held in the core domain (``u_weight_loader``) and reached through the same handshake, with no copy of it
-in the fabric domain. A SHIFT write carries its data in staging word 7, which every row commit loads again, so the
-words staged for a row are kept. The core side loads SHIFT in the cycle in which it takes the request, unless the
-write is refused as above, and answers at once. A SHIFT read returns the core's value through the read-return word,
-without the state memory or the weight bus. The only crossings of SHIFT are thus the handshake's request, staging
-and return registers.
+SHIFT is held in the core domain (``u_weight_loader``) and reached through the same handshake, with no copy of it in
+the fabric domain. A SHIFT write carries its data in staging word 7 (Jaleo-NR interface, section 3.1), which every
+row commit loads again, so the words staged for a row are kept. The core side loads SHIFT in the cycle in which it
+takes the request, unless the write is refused as above, and answers at once. A SHIFT read returns the core's value
+through the read-return word, without the state memory or the weight bus. The only crossings of SHIFT are thus the
+handshake's request, staging and return registers.
 
 9.3 Frame counters and stream restart
 -------------------------------------
@@ -398,15 +398,19 @@ following table gives.
 ==============  =====================================================
 Words           Contents
 ==============  =====================================================
-0x70 to 0x77    Dense output a, eight a word
+0x70 to 0x77    Dense output a
 0x78 to 0x7F    h8 of the old state
 0x80 to 0x87    h8' of the new state
 0x88 to 0x8F    Reset gates r
 0x90 to 0x97    Update gates z
-0x98 to 0xA7    Candidate input parts xn, four a word
-0xA8 to 0xB7    Candidate recurrent parts hn, four a word
+0x98 to 0xA7    Candidate input parts xn
+0xA8 to 0xB7    Candidate recurrent parts hn
 0xB8 to 0xFF    Unused
 ==============  =====================================================
+
+The values are packed as the features and the GRU state are. For a row of the table that starts at word base, the
+8-bit value of unit u (a, h8, h8', r and z) lies in byte ``u mod 8`` of word ``base + u / 8``, and the 16-bit value
+of unit u (xn and hn) in bits ``16(u mod 4) + 15`` to ``16(u mod 4)`` of word ``base + u / 4``.
 
 At frame start the activation unit copies h8 of the old state into the working area (zero while the frame counter
 is 0). It then updates the state in groups as the recurrent parts arrive. h' is written in place into the stream's
