@@ -70,7 +70,8 @@
       "+test=readback",
       "+test=late_ack",
       "+test=weight_reload",
-      "+test=shift_hold"
+      "+test=shift_hold",
+      "+test=commit_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -278,8 +278,10 @@ TLAST marks beat 127. Frames are sent in the order in which they entered the que
 ==========================
 
 The sequencer takes frames from its queue in order. A frame starts when ``run`` is 1, a frame is queued and the
-state update of the previous frame is done. Below 32 lanes one fill cycle then reads row 0 into the window. For each frame the sequencer runs the dense layer, the GRU and the
-heads. The bias rows of a sweep are read through the weight bus in bubble cycles, one row for every eight results. A sweep
+state update of the previous frame is done. Below 32 lanes one fill cycle then reads row 0 into the window, and the
+frame starts in the next cycle. Where ``run`` or the hold of a host write changes the start conditions in that cycle,
+the window empties again, and the fill is repeated in the cycle before the frame starts. For each frame the sequencer
+runs the dense layer, the GRU and the heads. The bias rows of a sweep are read through the weight bus in bubble cycles, one row for every eight results. A sweep
 that holds two kinds of task (gates and candidates, gains and taps) drains in two segments, and each segment reads a
 bias row wherever its bias index starts a new row (84 rows a frame at 24 and 32 lanes, 95 at 28).
 The first head sweep of a frame waits until the output has sent the last beat of the previous frame, every

@@ -23,16 +23,20 @@ The checks and their state are given in the following table.
        cycles per layer, packed-image results equal the direct computation)
      - Passes, in CI
    * - Testbench on RTL (``signoff`` bench)
-     - Ten runs: workload with the FIGURE lines, core reset, fabric reset, back-pressure with a 4,500-cycle output
+     - Eleven runs: workload with the FIGURE lines, core reset, fabric reset, back-pressure with a 4,500-cycle output
        stall behind which a second frame waits, stream restart, framing errors, read-back, accesses cut short by a
-       fabric reset (late_ack), writes refused while a frame is processed (weight_reload), and SHIFT kept through
-       fabric resets in each layer of a frame and refused while a frame is processed (shift_hold)
-     - Passes at 24 lanes, in CI (22 s of simulation). The first seven runs passed at every LANES from 24 to 32 (run
-       R04). The shift_hold run fails on the frozen RTL, whose fabric reset returns SHIFT to 0x00080808
+       fabric reset (late_ack), writes refused while a frame is processed (weight_reload), SHIFT kept through
+       fabric resets in each layer of a frame and refused while a frame is processed (shift_hold), and a commit of
+       weight row 0 and the firmware's run clear swept cycle by cycle across the start of a queued frame
+       (commit_race)
+     - Passes at 24 lanes, in CI (about 30 s of simulation). The first seven runs passed at every LANES from 24 to 32
+       (run R04). The shift_hold run fails on the frozen RTL, whose fabric reset returns SHIFT to 0x00080808. The
+       commit_race run was seen to fail on a copy of the RTL whose weight window stays filled while a frame waits,
+       in one step of each sweep (a frame after an OKAY differs from the model)
    * - Order of h8' writes and head sweep reads (``tb/h8_order.sh``)
      - Every bench run with ``h8_order_check`` bound into the block, which stops the run when a head sweep reads an
        h8' word before the frame has written it, and prints the smallest margin
-     - Passes on all ten runs at 24 lanes. Smallest margin 17 cycles (word 0x87), in every run. Seen to fail once
+     - Passes on all eleven runs at 24 lanes. Smallest margin 17 cycles (word 0x87), in every run. Seen to fail once
        (section 2), a case that the sign-off faults check replays (``h8_order_early_head``). In CI as
        ``make h8-order``
    * - Coverage and mutants (``signoff``)
@@ -96,7 +100,7 @@ The checks and their state are given in the following table.
 
 The first head sweep of a frame may start before the last two words of h8' are written (Jaleo-NR specification,
 section 10.1). ``h8_order_check`` watches the state memory port in every bench run of ``tb/h8_order.sh``. The
-smallest margin seen over the ten runs is 17 cycles, from the write of word 0x87 to its first read, against the 10
+smallest margin seen over the eleven runs is 17 cycles, from the write of word 0x87 to its first read, against the 10
 cycles that the specification derives as the worst case. No run reached that worst case.
 
 The sign-off command fails its design check when a bench binds into the design (``bench/inside``), so the check
@@ -141,11 +145,12 @@ The following weaknesses were found by reasoning, by unit benches or by probes. 
 today.
 
 - The host interface waits a fixed four ``hclk`` cycles after a fabric reset or an aborted access before it checks
-  that the core side is idle. This holds only while ``core_clk`` runs at least as fast as ``hclk``.
-- A core reset is stretched by three core cycles so that the fabric side sees it. A much slower ``hclk`` could miss a
-  short core reset.
+  that the core side is idle, and a core reset is stretched by three core cycles so that the fabric side sees it.
+  Both set the limits on the clocks and on the shortest core reset in the Jaleo-NR interface, section 1. No bench
+  run goes outside them.
 - A core reset drops frame-done and frame-error events not yet carried to the fabric (those of the last 10 ns or so).
-- Events in flight at a fabric reset can set IRQ_STATUS just after it. IRQ_ENABLE is 0 then, so ``irq`` stays low.
+- An event during a fabric reset sets its IRQ_STATUS bit after the release (Jaleo-NR interface, section 4).
+  IRQ_ENABLE is 0 then, so ``irq`` stays low.
 - One staging register serves weight rows and state words, so interleaved row and word writes commit mixed data.
 - The feature stage has no back-pressure on its input. It assumes that its state memory writes are granted within
   about five cycles on average (the sequencer grants within two). Assertions fire on a queue overflow.

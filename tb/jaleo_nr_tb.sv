@@ -89,6 +89,14 @@ module jaleo_nr_tb;
   localparam int          HOLD_OUTPUT_BEAT   = 40;
   localparam int          HOLD_OUTPUT_CYCLES = 900;
 
+  // Row 0 commit and run clear swept across a frame start. The host write
+  // leaves a fixed number of cycles after the frame's first beat, and the
+  // last beat is placed at each offset from that write in turn.
+  localparam int          RACE_WRITE_CYCLE   = 250;
+  localparam int          RACE_FIRST         = -9;
+  localparam int          RACE_LAST          = 3;
+  localparam int          RACE_SIDE_STEPS    = 3;
+
   // ===========================================================================
   // Types
   // ===========================================================================
@@ -275,6 +283,7 @@ module jaleo_nr_tb;
   int           items_sent;
   int           first_beats;
   int           last_first_beat_cycle;
+  int           input_last_cycle;
   expect_item_t expect_queue[$];
 
   // stream output
@@ -509,6 +518,11 @@ module jaleo_nr_tb;
       return 2'(item.stream);
     endfunction
 
+    // A run may hold a frame's last beat until a given cycle.
+    static function automatic bit last_beat_held();
+      return input_beat == item_length(input_item) - 1 && core_cycle < input_last_cycle;
+    endfunction
+
     static task automatic input_accept();
       if (input_beat == 0) begin
         input_idle_at_first   = (expect_queue.size() == 0);
@@ -546,7 +560,7 @@ module jaleo_nr_tb;
         input_beat       = 0;
       end
 
-      if (input_busy && !input_presenting && !chance(input_random, input_gap_percent)) begin
+      if (input_busy && !input_presenting && !chance(input_random, input_gap_percent) && !last_beat_held()) begin
         input_presenting = 1'b1;
         s_axis_tdata     = item_data(input_item, input_beat);
         s_axis_tuser     = item_user(input_item, input_beat);
@@ -2808,6 +2822,222 @@ module jaleo_nr_tb;
       check_status_idle("at the end of the run");
     endtask
 
+    // =========================================================================
+    // Run: row commit and run clear racing a frame start
+    // =========================================================================
+
+    // Both clocks return to the same phase after this many core_clk cycles
+    // (2,500 at 0.889 ns). Steps that start this far apart see the same
+    // crossing and differ only in the offset of the last beat.
+    static function automatic int phase_cycles();
+      int core_ps;
+      int hclk_ps;
+      int divisor;
+      int remainder;
+      int next;
+      core_ps   = $rtoi(core_high * 1000.0 + 0.5) + $rtoi(core_low * 1000.0 + 0.5);
+      hclk_ps   = $rtoi(HCLK_PERIOD * 1000.0 + 0.5);
+      divisor   = hclk_ps;
+      remainder = core_ps;
+      while (remainder != 0) begin
+        next      = divisor % remainder;
+        divisor   = remainder;
+        remainder = next;
+      end
+      return hclk_ps / divisor;
+    endfunction
+
+    static task automatic wait_until_cycle(input int cycle, input string what);
+      do begin
+        core_sample_point();
+      end while (core_cycle < cycle);
+      if (core_cycle != cycle) begin
+        fatal($sformatf("bench: %s placed at cycle %0d, planned %0d", what, core_cycle, cycle));
+      end
+    endtask
+
+    static function automatic int expect_index(input int stream, input int frame);
+      foreach (expect_queue[index]) begin
+        if (expect_queue[index].stream == stream && expect_queue[index].frame == frame) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    static task automatic restart_stream(input int stream);
+      reg_write(ADDR_CTRL, CTRL_RUN | 32'(1) << (4 + stream));
+      reg_poll(ADDR_CTRL, CTRL_RUN, 32'hf1, 16, $sformatf("CTRL.restart[%0d] with slot %0d empty", stream, stream));
+      next_frame[stream] = 0;
+    endtask
+
+    // Host side of one step. The firmware order clears run, reads STATUS,
+    // writes row 0 whole and sets run again. Otherwise word 7 alone commits
+    // the words staged before.
+    static task automatic race_write(input bit firmware, output bit refused, output bit active);
+      logic [31:0] status;
+      bit          error;
+
+      active = 1'b0;
+      if (!firmware) begin
+        ahb_clear();
+        ahb_push(row_address(0, 7), 1'b1, weight_image[0][255:224]);
+        ahb_execute();
+        refused = ahb_error[0] || ahb_aborted;
+        return;
+      end
+
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_read(ADDR_STATUS, status);
+      active = status[2];
+      row_write(0, weight_image[0], error);
+      for (int word = 0; word < 7; word++) begin
+        if (ahb_error[word]) begin
+          fail($sformatf("staging write of word %0d of row 0 after run was cleared answered ERROR", word));
+        end
+      end
+      refused = ahb_error[7] || ahb_aborted;
+      if (active && !refused) begin
+        fail("row 0 commit answered OKAY after STATUS.active read 1");
+      end
+      reg_write(ADDR_CTRL, CTRL_RUN);
+    endtask
+
+    // One step of a sweep. A frame that started before the commit used the
+    // damaged row 0, so it is checked for framing only and its stream is
+    // restarted. After an OKAY the frame must equal the model.
+    static task automatic race_step(input bit firmware, input int offset, input int stream, inout int anchor,
+                                    input logic [255:0] damaged, output bit refused);
+      int    frame;
+      int    index;
+      int    errors_before;
+      int    last_cycle;
+      bit    active;
+      bit    error;
+      string result;
+
+      if (next_frame[stream] >= FILE_FRAMES) begin
+        restart_stream(stream);
+      end
+      frame = next_frame[stream];
+
+      // words 0 to 6 of the correct row staged
+      if (!firmware) begin
+        ahb_clear();
+        for (int word = 0; word < 7; word++) begin
+          ahb_push(row_address(0, word), 1'b1, weight_image[0][32*word +: 32], word == 0 ? TRANS_NONSEQ : TRANS_SEQ);
+        end
+        ahb_execute();
+        if (any_error() || ahb_aborted) begin
+          fail("staging write of row 0 answered ERROR with the engine idle");
+        end
+      end
+
+      // frame from the anchor, host write at a fixed cycle after it
+      if (anchor == 0) begin
+        anchor = core_cycle + 4;
+      end
+      while (anchor < core_cycle + 4) begin
+        anchor += phase_cycles();
+      end
+      errors_before = error_count;
+      last_cycle    = anchor + RACE_WRITE_CYCLE + offset;
+      wait_until_cycle(anchor - 1, "step anchor");
+      input_last_cycle = last_cycle;
+      send(stream, frame);
+      fork
+        begin
+          wait_until_cycle(anchor + RACE_WRITE_CYCLE, "host write");
+          race_write(firmware, refused, active);
+        end
+        begin
+          forever begin
+            core_sample_point();
+            if (input_drained() || core_cycle > last_cycle) begin
+              break;
+            end
+          end
+        end
+      join
+
+      index = expect_index(stream, frame);
+      if (index < 0 || expect_queue[index].last_input_cycle != last_cycle) begin
+        fatal($sformatf("bench: last beat of frame %0d of stream %0d not taken in cycle %0d", frame, stream,
+                        last_cycle));
+      end
+      if (refused) begin
+        expect_queue[index].check_data = 1'b0;
+      end
+      wait_drained(2 * FRAME_LIMIT, "frame of a race step");
+
+      if (refused) begin
+        row_check(0, damaged, "after a refused commit");
+        result = "not compared";
+      end else begin
+        row_check(0, weight_image[0], "after a commit answered OKAY");
+        row_write(0, damaged, error);
+        if (error) begin
+          fail("damaged row 0 written again with the engine idle answered ERROR");
+        end
+        next_frame[stream]++;
+        result = "compared with the model";
+      end
+
+      // A wrong frame leaves a wrong GRU state, which the restart hides.
+      if (refused || error_count != errors_before) begin
+        restart_stream(stream);
+        result = {result, ", stream restarted"};
+      end
+
+      $display("RACE %-6s offset %3d  last beat %7d  active %s  commit %-5s  frame %0d of stream %0d %-41s  %s",
+               firmware ? "run" : "commit", offset, last_cycle, firmware ? (active ? "1" : "0") : "-",
+               refused ? "ERROR" : "OKAY", frame, stream, result, error_count == errors_before ? "pass" : "FAIL");
+    endtask
+
+    static task automatic race_sweep(input bit firmware, input logic [255:0] damaged);
+      int anchor;
+      int okay_steps;
+      int refused_steps;
+      bit refused;
+
+      anchor        = 0;
+      okay_steps    = 0;
+      refused_steps = 0;
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        race_step(firmware, offset, (offset - RACE_FIRST) % STREAMS, anchor, damaged, refused);
+        if (refused) begin
+          refused_steps++;
+        end else begin
+          okay_steps++;
+        end
+      end
+      input_last_cycle = 0;
+
+      note($sformatf("%s sweep: %0d steps on a phase grid of %0d core cycles, %0d commits answered OKAY, %0d ERROR",
+                     firmware ? "run clear" : "row commit", RACE_LAST - RACE_FIRST + 1, phase_cycles(), okay_steps,
+                     refused_steps));
+      if (okay_steps < RACE_SIDE_STEPS || refused_steps < RACE_SIDE_STEPS) begin
+        fail($sformatf("bench: the %s sweep did not cross the frame start with %0d steps on each side",
+                       firmware ? "run clear" : "row commit", RACE_SIDE_STEPS));
+      end
+    endtask
+
+    static task automatic test_commit_race();
+      logic [255:0] damaged;
+      bit           error;
+
+      configure(32'h0);
+      damaged = ~weight_image[0];
+      row_write(0, damaged, error);
+      if (error) begin
+        fatal("damaged row 0 write answered ERROR with the engine idle");
+      end
+
+      race_sweep(1'b0, damaged);
+      race_sweep(1'b1, damaged);
+      check_status_idle("at the end of the run");
+    endtask
+
   endclass
 
   // ===========================================================================
@@ -2829,6 +3059,7 @@ module jaleo_nr_tb;
     items_sent            = 0;
     first_beats           = 0;
     last_first_beat_cycle = 0;
+    input_last_cycle      = 0;
     output_beat           = 0;
     output_frames         = 0;
     framing_only_frames   = 0;
@@ -2903,6 +3134,7 @@ module jaleo_nr_tb;
       "late_ack":      bench::test_late_ack();
       "weight_reload": bench::test_weight_reload();
       "shift_hold":    bench::test_shift_hold();
+      "commit_race":   bench::test_commit_race();
       default:         bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::finish_bench();
