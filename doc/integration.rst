@@ -5,9 +5,8 @@ Jaleo-NR integration notes
 Jaleo-NR is delivered to SoC integration as a flat hard block, ``jaleo_nr``, with no hierarchy to time across.
 ``make handoff`` writes its views from the final database of a run. This document gives what the SoC must provide
 and what it can expect at the block's boundary. Ports, registers and outcomes are in the Jaleo-NR interface
-document. Figures marked R16 come from run R16, the run of release 1.1 (Jaleo-NR release notes), whose views
-``MANIFEST`` names. Run R17, one ``make signoff`` at commit 1ed244f, repeated R16's databases to the checksum. Its
-views equal R16's byte for byte, except for the time stamps of the GDS and the SPEF.
+document. Figures marked R23 come from run R23, the run of release 1.2 (Jaleo-NR release notes), whose views
+``MANIFEST`` names.
 
 1. Views
 ========
@@ -52,7 +51,7 @@ line and a nonzero exit. It does not check the following:
 2. Outline and pins
 ===================
 
-The die is 282.798 x 219.240 um and the core 280.638 x 217.080 um, 1.08 um inside it on every side (R16). The
+The die is 282.798 x 219.240 um and the core 280.638 x 217.080 um, 1.08 um inside it on every side (R23). The
 outline was fixed with the RTL freeze. Signals route on M1 to M7, and the straps of the grid are on M8 and M9; M5 to
 M7 carry supply only over an SRAM and its halo.
 
@@ -76,7 +75,7 @@ The east edge has no pins. ``haddr[1:0]`` and ``htrans[0]`` are read by no cell,
 ===========
 
 The monitor keep-out is a 30 x 30 um square centred at 45% of the core width and 55% of its height, at
-112.367 105.474 142.367 135.474 in block coordinates (R16). It holds no cell and no M1 to M4 metal of the block, and
+112.367 105.474 142.367 135.474 in block coordinates (R23). It holds no cell and no M1 to M4 metal of the block, and
 the cell rows are cut 2 um around it. Block signals may cross it on M5 to M7, and the power straps cross it on M8
 and M9. The SoC places its process and thermal monitor there.
 
@@ -89,17 +88,17 @@ and M9. The SoC places its process and thermal monitor there.
 ``core_clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and every crossing is inside the
 block. The limit on their ratio, and the shortest ``core_rst_n`` pulse at a slow ``hclk``, are given in the Jaleo-NR
 interface, section 1. Both clocks enter on the south edge, and each drives its own tree. The insertion delay and
-skew of R16 are given in the following table. The mean is the one from which the port budgets count, midway between
+skew of R23 are given in the following table. The mean is the one from which the port budgets count, midway between
 the early and late arrival. The range and skew are of the late arrival at the register clock pins, SRAMs aside, with
 sign-off's parasitics.
 
 ==========  ======  ==========  =====================  =========  ==============================
 Clock       Corner  Mean (ps)   Register range (ps)    Skew (ps)  SRAM clock pins (ps)
 ==========  ======  ==========  =====================  =========  ==============================
-core_clk    slow    363.3       356.6 to 461.0         104.4      329.3 to 450.7
-core_clk    fast    220.1       217.1 to 270.5         53.4       204.7 to 258.7
-hclk        slow    259.5       270.6 to 288.1         17.5       none
-hclk        fast    166.6       170.8 to 187.1         16.3       none
+core_clk    slow    300.5       300.0 to 361.3         61.3       316.1 to 345.6
+core_clk    fast    184.2       181.8 to 225.1         43.3       197.2 to 223.0
+hclk        slow    228.4       224.9 to 257.8         32.9       none
+hclk        fast    145.8       141.9 to 163.0         21.1       none
 ==========  ======  ==========  =====================  =========  ==============================
 
 Each timing model holds the tree's least and greatest delay in its clock pins (min_clock_tree_path and
@@ -171,14 +170,14 @@ where the pad passes the core's edge, at the middle of the overlap.
 --------
 
 The block's limit is a static drop of 3% a rail (21 mV) from those feed points to its cells, with the specification's
-SRAM power. R16 reads 2.52% (17.6 mV). The SoC's own drop, from the supply to the bumps, adds to it. An SoC that
+SRAM power. R23 reads 2.52% (17.6 mV). The SoC's own drop, from the supply to the bumps, adds to it. An SoC that
 holds the whole chip to 3% therefore has 0.48% (3.4 mV) left for its package and bumps at this block, and must
 either meet that or give the block a smaller share and a new limit.
 
 6.3 Power on the workload
 -------------------------
 
-The following figures are sign-off's power of R16 with the activity of the testbench's sustained workload. They
+The following figures are sign-off's power of R23 with the activity of the testbench's sustained workload. They
 are estimates, since the SRAM models are typical only and the SRAM power is the specification's figure (6 mW for
 each 256 x 256 macro, 2 mW for each other).
 
@@ -186,10 +185,10 @@ each 256 x 256 macro, 2 mW for each other).
 Part                   Power
 =====================  ========
 SRAM macros            79.6 mW
-Clock tree             4.9 mW
+Clock tree             5.0 mW
 Registers              5.6 mW
-Other logic            5.3 mW
-Total                  95.4 mW
+Other logic            5.1 mW
+Total                  95.3 mW
 =====================  ========
 
 Leakage takes 1.4 mW of the total. At 0.7 V the total is about 136 mA.
@@ -197,7 +196,7 @@ Leakage takes 1.4 mW of the total. At 0.7 V the total is about 136 mA.
 7. Test
 =======
 
-The block has 28 scan chains, each between ``scan_in[i]`` and ``scan_out[i]``, of 202 to 395 flops in R16 (at most
+The block has 28 scan chains, each between ``scan_in[i]`` and ``scan_out[i]``, of 201 to 395 flops in R23 (at most
 400). A chain holds flops of one clock only, and the chains invert, since the kit's scan flop has an inverted output
 only. Every flop but the two stages of the core reset synchronizer is on a chain.
 
@@ -209,7 +208,7 @@ last flop with ``scan_en``, so it is 0 in the functional mode.
 ====================
 
 The following limitations apply to the views. The figures in the first three items were read on R09's views against
-R09's sign-off and were not measured again on R15 or R16, whose views pass the read-back of section 1.
+R09's sign-off and were not measured again on R15, R16 or R23, whose views pass the read-back of section 1.
 
 - The timing models carry no OCV. OpenSTA sets the derates aside while it writes a model, so the checks at the
   inputs hold neither the 5% derate of the paths and clock inside nor the 10% of the SRAMs. Against sign-off on R09,

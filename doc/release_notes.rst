@@ -2,9 +2,9 @@
 Jaleo-NR release notes
 =============================
 
-Release 1.1 of Jaleo-NR hands the hardened block to SoC integration: one flat ASAP7 block, ``jaleo_nr``, with 24
-MAC lanes at 1.125 GHz and ten SRAM macros. The release run is R16, and the figures below are its own. Release 1.0
-was built by run R15, with the same RTL and floorplan.
+Release 1.2 of Jaleo-NR hands the hardened block to SoC integration: one flat ASAP7 block, ``jaleo_nr``, with 24
+MAC lanes at 1.125 GHz and ten SRAM macros. It mends a fault of release 1.1 in which a frame could start with a
+stale weight row 0 (section 3). The release run is R23, and the figures below are its own.
 
 1. Release
 ==========
@@ -21,10 +21,15 @@ Release  Commit   Run     How the release was built
 1.1      1ed244f  R17     R16 built the release from 9249d31 (flow) and f5e8f25 (ECO stage). R17 ran ``make
                           signoff`` at 1ed244f in a fresh clone from an empty build folder to its end and repeated
                           R16's databases to the checksum.
+1.2      288f939  R23     R23 ran ``make signoff`` in a fresh clone from an empty build folder to its end. The
+                          clone started at 8109838 and took 288f939 during the tree stage; the commits in between
+                          change only documents and the testbench, which no flow stage reads. The sign-off run
+                          failed on its record alone, since the RTL change moved the recorded figures, and was run
+                          again with ``--record`` on the same databases (run record R23, section 3).
 =======  =======  ======  ============================================================================================
 
-Release 1.1 is the current release. Its sign-off verdict is SIGNOFF PASS with ``--release`` on the variant ``eco``,
-with 30 checks passed, faults and record included, on R16 and again on R17.
+Release 1.2 is the current release. Its sign-off verdict is SIGNOFF PASS with 28 checks passed on the variant ``eco``, from the run with ``--record``; the release check (``--release``, with the planted faults) was not run on R23. Release 1.1 ended SIGNOFF PASS with
+``--release`` (30 checks) on R16 and again on R17.
 
 2. Delivered views
 ==================
@@ -52,73 +57,71 @@ File                          Content
 3. Changes
 ==========
 
-The following changes came after R15, the run of release 1.0.
+The following change of the RTL came after release 1.1.
 
-- The flow's SDC leaves a scan input's ``hclk`` budget into a ``core_clk`` chain head out of the crossing bound, so
-  that the hold repair after global route can add delay to those links. In R15 it had stopped at +2.5 ps there,
-  short of its 15 ps margin, and sign-off read -2.3 ps at FF on the base variant.
-- Repair after global route keeps a setup margin of 20 ps for the routed wires. R15's host read return lost 15.7 ps
-  from the estimate to the extraction and ended at -12.6 ps on the base variant; R16's base variant ends at +25.0 ps.
-- The ECO stage's hold swaps may slow the launching flop as well (two flops and one buffer in R16).
+- Below 32 lanes the sequencer's weight window returns to empty in every cycle in which no frame is active, no sweep
+  runs and no fill is made, so row 0 is read again in the cycle before a frame starts (commit 8109838). In release
+  1.1 the window was filled in one cycle and the frame started in the next. When ``run`` or the hold of a host write
+  fell between the two, a commit of row 0 could be answered OKAY and the frame then used the old row 0 with every
+  later row new. Frames of release 1.1 are affected only where firmware commits row 0 while a frame is queued and
+  ``run`` is 1, or clears ``run`` in the same few cycles in which a frame becomes ready.
+- The testbench has an eleventh run, ``commit_race``, which sweeps a row 0 commit and the firmware's run clear cycle
+  by cycle across a frame start. It fails on the RTL of release 1.1 and passes on release 1.2.
+- The Jaleo-NR interface states thirteen outcomes at the ports more exactly, among them the staging word that each
+  write loads, the clock ratio and the shortest core reset at a slow ``hclk``, and the first edges after a core
+  reset on which the stream ports take no beat.
 
-The following changes came after R09, the last full run before release 1.0.
+The following changes of the flow came after release 1.1. They were run first in R19 to R22.
 
-- SHIFT was moved into the core clock domain after the RTL freeze, because a fabric reset during a frame could
-  change the shifts that the frame was sampling. A fabric reset now leaves SHIFT unchanged, a core reset returns it
-  to 0x00080808, and a write while a frame is processed is answered ERROR.
-- The power grid has no M7 straps over the core: the rails climb to the M9 straps by via stacks, with thin M8
-  straps between them, and M5 to M7 carry supply only over an SRAM and its halo.
-- The clock tree is built from the floorplan: gate clusters of 40 um, leaf clusters of 24 registers, branches
-  balanced after the tree, and each SRAM clocked with the registers that launch into it.
-- Repair bounds fanout at 24, and each scan chain head has a delay buffer beside it.
-- The ECO stage repairs the last misses on the routed block by threshold-voltage swaps.
+- Wire resistance and capacitance of the estimates are fitted to the extraction, per layer and for the clock's wires.
+- Each clock gate is cloned at its registers and sized by slew, and the tree is balanced after it while branches
+  that launch critical paths are held early. Each SRAM's clock tap is chosen by timing each of the best-ranked taps.
+- The tree's wire rule applies from M3 up and is kept through the ECO stage's route.
+- 798 spare cells in 57 groups (NAND, NOR, inverter, buffer, AOI, OAI, XOR and flip-flops with tie cells) lie within
+  40 um of every register.
+- The flow's SDC times the host read return 40 ps short of the period, and the ECO stage works to margins of 25 ps
+  for setup and 10 ps for hold.
 
 4. Figures
 ==========
 
-The following figures are from R16 (run record R16). The accumulate-loop slack of each lane is in the Jaleo-NR
+The following figures are from R23 (run record R23). The accumulate-loop slack of each lane is in the Jaleo-NR
 specification, section 16.1, written by ``make lane-slack``; the port budgets are read back through the views by
 ``make view-readback``.
 
 ========================================  ===================================  ===================================
-Figure                                    Specification                        R16
+Figure                                    Specification                        R23
 ========================================  ===================================  ===================================
 Frame interval, four streams              at most 2,658 cycles                 2,407 cycles
 Latency, last input to last output beat   at most 2,900 cycles                 2,565 cycles
-Setup slack, both modes, every corner     not negative                         +25.0 ps (func, SS)
-Hold slack, both modes, every corner      not negative                         +6.4 ps (FF)
-Accumulate-loop slack, every lane, SS     not negative                         27.2 ps worst (lane 8)
+Setup slack, both modes, every corner     not negative                         +26.6 ps (func, SS)
+Hold slack, both modes, every corner      not negative                         +3.2 ps (FF)
+Accumulate-loop slack, every lane, SS     not negative                         33.2 ps worst (lane 4)
 Static drop per rail                      at most 3%                           2.52% (17.6 mV)
-Power, sustained workload (estimate)                                           95.4 mW
+Power, sustained workload (estimate)                                           95.3 mW
 Slew and capacitance                      within Liberty's limits              no pin over
-Port-register clock skew                  at most 44.45 ps                     23.9 ps
-Clock-pin slew at TT                      at most 60 ps                        51.7 ps
-SLVT share                                at most 28% of cells                 10.5% of 75,545 cells
-Scan chains                               at most 400 flops                    28 chains, 202 to 395 flops
+Port-register clock skew                  at most 44.45 ps                     38.2 ps
+Clock-pin slew at TT                      at most 60 ps                        50.4 ps
+SLVT share                                at most 28% of cells                 10.8% of 72,926 cells
+Scan chains                               at most 400 flops                    28 chains, 201 to 395 flops
 DRC beyond a stock block, LVS             none                                 none, LVS passes
 Die                                       62,000 to 62,001 um2                 282.798 x 219.240 um (62,000.6 um2)
 ========================================  ===================================  ===================================
 
+Release 1.1 had setup +25.0 ps and hold +6.4 ps, and release 1.2 has less hold margin at FF (+3.2 ps): the ECO
+stage's swaps stopped short of their 10 ps margin and add no buffer above zero (run record R23, section 4).
+
 5. Open items
 =============
 
-``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R16 ended SIGNOFF PASS with 30 checks passed:
-the faults check planted the eight faults of the own checks and each own check failed on its fault with its
-message, and the main figures lay within 2% of ``runs/signoff.csv``. ``signoff/pending`` is empty.
+``signoff/pending`` is empty. The following items stay open:
 
-R16 built the release from two commits, since its ``make signoff`` stopped at the ECO stage. Run R17 then ran
-``make signoff`` in a fresh clone at commit 1ed244f from an empty build folder to its end, with ``signoff: 0 steps
-failed`` and SIGNOFF PASS (29 checks passed) on the ECO variant. It repeated R16's databases to the checksum, and its
-views equal those of this release except for the time stamps of the GDS and the SPEF (run record R17).
-``signoff run signoff/jaleo_nr.toml -D variant=eco --release`` on R17 at 1ed244f also ended SIGNOFF PASS with 30
-checks passed, the eight faults caught and the figures matching the record.
-
-The following items stay open:
-
-- On the base variant, before the ECO stage, sign-off reads hold -1.1 ps at FF on the chip enable of weight bank 4;
-  the release is the ECO variant.
-- The ECO stage's buffering branch has run to its end only in a forced scratch test, after two fixes made after this
-  release (commits 95cd708 and 2e11368, run record R17, section 7).
+- On the base variant, before the ECO stage, the flow's final report reads hold -1.8 ps at FF into weight bank 5
+  and setup -17.6 ps at SS against the flow's tighter bound on the host read return. The base variant was not put
+  through sign-off; the release is the ECO variant.
+- The clock tree spreads the registers of ``core_clk`` over 61.3 ps at SS (300.0 to 361.3 ps), against the plan's
+  aim of 30 ps about the median, and the tree's share of power is 4.98 mW.
+- The wire rule's re-check on the routed base was not run on R23.
 
 6. Known limitations
 ====================

@@ -781,8 +781,9 @@ The plan estimated 50,000 cells with 7,000 flops. Synthesis of the frozen RTL at
 10,647 flops and 9,456 um2 of cells (run R09), and the planned size is corrected to these figures. The multiplies of the stream side
 (28 partial products of 8 x 8 bits) take 24,000 cells, and a lane takes about 830 cells and 114 um2. The cells are
 12.3% SLVT after placement (limit 28%). After the SHIFT change (section 11.1), sign-off counts 65,155 cells and
-10,634 registers in the synthesized netlist of runs R15 to R17, and the routed block of R17 holds 75,545 cells, 10.5%
-of them SLVT.
+10,634 registers in the synthesized netlist of runs R15 to R17. With the weight window change of release 1.2 it counts
+65,460 cells and 10,634 registers (run R23), and the routed block of R23 holds 72,926 standard cells, 10.8% of them
+SLVT.
 
 15. Sign-off
 ============
@@ -796,10 +797,9 @@ accumulate loop from sign-off timing. Their state is given in the Jaleo-NR verif
 16. Results
 ===========
 
-The figures are those of R17, one ``make signoff`` at commit 1ed244f from a clean build folder: the flow to GDS,
-the ECO stage on its routed database, and the whole sign-off run on the ECO's variant (run record R17). R17 repeated
-the databases of R16, the run of release 1.1, to the checksum. Its figures against the targets are given in the
-README. This section holds the figures that the targets summarise.
+The figures are those of R23, one ``make signoff`` at commit 288f939 from a clean build folder: the flow to GDS, the
+ECO stage on its routed database, and the whole sign-off run on the ECO's variant (run record R23). Its figures
+against the targets are given in the README. This section holds the figures that the targets summarise.
 
 16.1 Accumulate loop of each lane
 ---------------------------------
@@ -811,30 +811,30 @@ following table. Every register named is in ``u_mac_array.g_lane[N].u_lane``.
 =====  ==========  ======================  ======================
 Lane   Slack (ps)  Endpoint                Startpoint
 =====  ==========  ======================  ======================
-0      44.4        ``accumulate_q[23]/D``  ``product_q[2]/QN``
-1      49.5        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-2      57.3        ``accumulate_q[31]/D``  ``product_q[2]/QN``
-3      42.4        ``accumulate_q[30]/D``  ``product_q[1]/QN``
-4      48.9        ``accumulate_q[30]/D``  ``product_q[1]/QN``
-5      43.9        ``accumulate_q[30]/D``  ``accumulate_q[1]/QN``
-6      56.0        ``accumulate_q[31]/D``  ``product_q[1]/QN``
-7      30.3        ``accumulate_q[27]/D``  ``product_q[0]/QN``
-8      27.2        ``accumulate_q[26]/D``  ``product_q[0]/QN``
-9      45.3        ``accumulate_q[29]/D``  ``accumulate_q[1]/QN``
-10     50.3        ``accumulate_q[27]/D``  ``product_q[0]/QN``
-11     51.3        ``accumulate_q[30]/D``  ``product_q[0]/QN``
-12     46.1        ``accumulate_q[30]/D``  ``accumulate_q[0]/QN``
-13     43.7        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-14     66.0        ``accumulate_q[31]/D``  ``accumulate_q[2]/QN``
-15     53.5        ``accumulate_q[31]/D``  ``product_q[1]/QN``
-16     48.9        ``accumulate_q[30]/D``  ``product_q[1]/QN``
-17     42.4        ``accumulate_q[29]/D``  ``product_q[0]/QN``
-18     52.6        ``accumulate_q[30]/D``  ``product_q[0]/QN``
-19     31.1        ``accumulate_q[29]/D``  ``product_q[0]/QN``
-20     32.5        ``accumulate_q[31]/D``  ``product_q[1]/QN``
-21     49.5        ``accumulate_q[30]/D``  ``product_q[0]/QN``
-22     47.8        ``accumulate_q[28]/D``  ``product_q[0]/QN``
-23     42.5        ``accumulate_q[30]/D``  ``product_q[2]/QN``
+0      71.9        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+1      74.5        ``accumulate_q[28]/D``  ``accumulate_q[2]/QN``
+2      89.5        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+3      46.2        ``accumulate_q[26]/D``  ``product_q[0]/QN``
+4      33.2        ``accumulate_q[28]/D``  ``accumulate_q[2]/QN``
+5      46.8        ``accumulate_q[23]/D``  ``accumulate_q[2]/QN``
+6      53.5        ``accumulate_q[29]/D``  ``product_q[1]/QN``
+7      39.8        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+8      41.2        ``accumulate_q[26]/D``  ``product_q[0]/QN``
+9      57.5        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+10     74.5        ``accumulate_q[27]/D``  ``product_q[0]/QN``
+11     79.7        ``accumulate_q[30]/D``  ``product_q[1]/QN``
+12     53.8        ``accumulate_q[25]/D``  ``product_q[0]/QN``
+13     41.6        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+14     86.4        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+15     57.3        ``accumulate_q[31]/D``  ``accumulate_q[1]/QN``
+16     60.6        ``accumulate_q[28]/D``  ``product_q[0]/QN``
+17     69.7        ``accumulate_q[31]/D``  ``product_q[0]/QN``
+18     46.6        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+19     61.6        ``accumulate_q[30]/D``  ``product_q[1]/QN``
+20     74.0        ``accumulate_q[30]/D``  ``product_q[0]/QN``
+21     45.8        ``accumulate_q[26]/D``  ``product_q[0]/QN``
+22     53.8        ``accumulate_q[27]/D``  ``accumulate_q[2]/QN``
+23     64.7        ``accumulate_q[30]/D``  ``product_q[1]/QN``
 =====  ==========  ======================  ======================
 
 16.2 Clock distribution
@@ -847,27 +847,22 @@ following table.
 ======  =========  ======  =======  ======  =======
 Region  Registers  Min     Mean     Max     Spread
 ======  =========  ======  =======  ======  =======
-SW      444        360.5   375.1    393.3   32.8
-S       304        375.2   384.5    412.6   37.4
-SE      97         388.2   394.9    424.1   35.9
-W       1601       357.5   376.2    396.3   38.8
-C       2790       366.7   393.5    444.5   77.9
-E       2256       380.6   407.1    461.0   80.4
-NW      1926       356.6   375.8    392.8   36.2
-N       707        366.4   385.9    420.9   54.4
-NE      95         393.5   401.7    411.6   18.1
+SW      461        302.1   316.6    343.7   41.6
+S       287        312.6   326.1    352.7   40.1
+SE      90         316.3   326.3    343.3   27.0
+W       1561       302.7   319.9    335.8   33.0
+C       2781       300.0   321.9    344.4   44.4
+E       2253       302.9   322.7    346.1   43.1
+NW      1812       302.3   328.1    339.2   36.9
+N       858        305.1   322.9    339.8   34.7
+NE      117        312.4   318.7    361.3   48.8
 ======  =========  ======  =======  ======  =======
 
 Times are in ps.
 
-The plan of section 12.1 aimed at register arrivals within 30 ps of their median. R17 spreads them over 104.4 ps
-(356.6 to 461.0 ps, mean 389.0 ps; R15: 105.2 ps), against 145.1 ps in R09; the south and west regions, where the
-port registers sit, stay within 39 ps, and the centre and east, the MAC array, spread over 78 and 80 ps. The latest
-groups are the gated branches of MAC lanes behind two levels of buffers under their clock gate, for which no earlier
-tree net lay within 50 um (run record R14). The plan's aim is therefore not reached there; sign-off's port skew and
-clock-pin slew, which the plan serves, pass.
-
-Each SRAM's clock tap is chosen after the tree on estimated wires. On extracted wires the register tree comes earlier
-against the SRAM branches than estimated, because the estimate's capacitance on the trunk's double-spaced M4 and M5
-wires is about 1.5 times the extraction's, while the SRAM branches run on M6 and M7, where the two agree. On weight
-bank 4 this costs 15.6 ps of hold at FF on the chip enable, which the ECO stage restores (run record R17, section 8).
+The plan of section 12.1 aims at register arrivals within 30 ps of their median and an insertion delay of at most
+450 ps at SS. R23 spreads the registers of ``core_clk`` over 61.3 ps (300.0 to 361.3 ps, mean 322.8 ps; R17: 104.4
+ps), and every region spreads over 27 to 49 ps, so the insertion delay is met and the spread is not. The latest
+register lies in the north-east region. The SRAM clock pins lie from 316.1 to 345.6 ps. Sign-off's port skew (38.2
+ps against 44.45 ps) and clock-pin slew (50.4 ps against 60 ps at TT), which the plan serves, pass. The clock tree's
+share of the workload's power is 4.98 mW.

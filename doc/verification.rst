@@ -41,8 +41,8 @@ The checks and their state are given in the following table.
        ``make h8-order``
    * - Coverage and mutants (``signoff``)
      - 90% of lines and branches, 30 mutants over all modules and 20 in control logic
-     - Pass, in CI. Lines 100% (1,666), branches 99.5% (607 of 610), mutants 29 of 30 and 20 of 20 caught at
-       95cd708 (19 of 20 before the command set the second survivor aside, section 3)
+     - Pass, in CI. Lines 100% (1,668), branches 99.5% (608 of 611), mutants 29 of 30 and 19 of 20 caught at
+       288f939 (run R23, section 3)
    * - Four-state reset simulation (``make xsim``)
      - No control output unknown after each reset, register reset values in the first AHB cycle after ``hresetn``
      - Passes, in CI. Seen to fail on a copy of ``rtl/stream_out.sv`` whose ``m_axis_tuser`` and ``m_axis_tlast``
@@ -57,15 +57,15 @@ The checks and their state are given in the following table.
      - In CI
    * - Scan shift simulation through every chain (``make scan-sim``)
      - Each chain shifts a pattern from ``scan_in`` to ``scan_out`` in the shift mode
-     - Passes on the 28 chains of runs R16 and R17 (202 to 395 flops, 10,628 flops) in 25 to 45 s. It checks each chain's length and
+     - Passes on the 28 chains of runs R16, R17 and R23 (201 to 395 flops, 10,628 flops) in 25 to 47 s. It checks each chain's length and
        inversion, not which flops it holds. Seen to fail on a netlist with one flop skipped in chain 0, a case that
        the sign-off faults check replays (``scan_skip_flop``)
    * - Worst accumulate-loop setup slack of each lane, SLVT share, clock skew and insertion delay (``make lane-slack``,
        ``vt-mix``, ``clock-skew``)
      - Figures from the routed design and sign-off's parasitics
-     - Pass on R16 and R17 with sign-off's SPEF. Worst lane slack 27.2 ps (lane 8), no lane negative. SLVT 10.5% of 75,545
-       cells. core_clk skew 104.4 ps slow, insertion 356.6 to 461.0 ps, by region in the specification, section
-       16.2. hclk skew 17.5 ps slow. Seen to fail on damaged copies: lane 3's accumulate cone on the weakest RVT
+     - Pass on R23 with sign-off's SPEF. Worst lane slack 33.2 ps (lane 4), no lane negative. SLVT 10.8% of 72,926
+       cells. core_clk skew 61.3 ps slow, insertion 300.0 to 361.3 ps, by region in the specification, section
+       16.2. hclk skew 32.9 ps slow. Seen to fail on damaged copies: lane 3's accumulate cone on the weakest RVT
        cells, every cell swapped to SLVT, and one clock leaf net without parasitics (faults ``lane_weak_cells``,
        ``vt_all_slvt`` and ``clock_net_unannotated``)
    * - Final floorplan check (``make check-final``)
@@ -77,19 +77,22 @@ The checks and their state are given in the following table.
        strap added in a channel. The routed-wire rules fail on that database with one net added, routed on M3
        through the keep-out and on M8 above it (``FAIL  keepout_crossing has a M3 wire inside the keep-out`` and
        ``FAIL  keepout_crossing is routed on M8``), a case that the sign-off faults check replays (``keepout_wire``).
-       Passes on the ECO variants of R15, R16 and R17
+       Passes on the ECO variants of R15, R16, R17 and R23
    * - Hand-off view read-back (``make view-readback``)
      - Netlist pins in the LEF and in the Liberty of each corner, the block placed in a test top, port budgets at
        setup and hold at both corners through the timing models
-     - Passes on the views of R09 and of the ECO variants of R15, R16 and R17 (292 pins, 24 port groups). Seen to fail on copies of the views with pin
+     - Passes on the views of R09 and of the ECO variants of R15, R16, R17 and R23 (292 pins, 24 port groups). Seen to fail on copies of the views with pin
        ``hwdata[5]`` taken out of the LEF (``LEF lacks 1 pins of the netlist: hwdata[5]``), with the setup of
        ``s_axis_tvalid`` raised by 300 ps in the slow Liberty (budget not met by 165.3 ps), with the fast Liberty
        missing, and with it cut short. What it leaves out is listed in the Jaleo-NR integration notes, section 1
    * - Whole ``signoff`` run (``make signoff``)
      - Every check at three corners and both modes
-     - ``make signoff`` ran to its end in a fresh clone at 1ed244f (run R17, ``signoff: 0 steps failed``), and
-       its sign-off run on the ECO variant ended SIGNOFF PASS, 29 checks passed, the figures matching
-       ``runs/signoff.csv``. R16's ECO variant had ended SIGNOFF PASS with 28 checks passed and ``--record``, and its
+     - ``make signoff`` ran to its end in a fresh clone at 288f939 (run R23, ``signoff: 1 steps failed``): its
+       sign-off run on the ECO variant failed only on the record, which the RTL change of release 1.2 moved, and
+       ended SIGNOFF PASS with 28 checks passed when made again with ``--record`` on the same databases.
+       The release check with ``--release`` was not run on R23.
+       Before it, ``make signoff`` ran to its end at 1ed244f (run R17, ``signoff: 0 steps failed``) with SIGNOFF PASS,
+       29 checks passed. R16's ECO variant had ended SIGNOFF PASS with 28 checks passed and ``--record``, and its
        base variant SIGNOFF FAIL on one hold end (-1.1 ps at FF, an SRAM chip enable) and on record. In R15 and R16
        ``make signoff`` had stopped at the ECO stage. R09 ended SIGNOFF FAIL with 25 checks passed. With ``--release`` on R16's ECO variant (and
        before on R15's), SIGNOFF PASS with 30 checks passed: the eight faults of the own checks each made their check
@@ -120,10 +123,8 @@ All ten runs failed this way.
 ============
 
 Two mutants survive the testbench. Both change nothing at the ports, so no test can catch them. The reasoning below
-was checked by probes in a scratch copy of the RTL over the seven runs of that time, and both mutants survive the
-ten runs of today. In R17's sign-off run the command set the second aside by its rule for mutants that change only
-idle RAM pins, unused reads, the order of words or scan mode, and drew another in its place, which the testbench
-caught (20 of 20). Neither the RTL nor the testbench changed after R16, in which that mutant survived.
+was checked by probes in a scratch copy of the RTL over the seven runs of that time. Both mutants survive the eleven
+runs at commit 288f939 (``make mutants``: 29 of 30 and 19 of 20 caught).
 
 .. list-table::
    :header-rows: 1
@@ -181,17 +182,20 @@ today.
   (commit 2e11368). The forced test then routed its 17 nets clean in 25 minutes to GDS, and the whole sign-off run on it ended
   SIGNOFF PASS (run record R17, section 7).
   A change of a few hundred cells was not tried. R15 to R17 needed swaps only (11, 3 and 3 cells).
-- The ECO stage's hold swaps keep a margin of 5 ps in its session. Sign-off read R16's worst hold at +6.4 ps, on
-  ``hwdata[21]`` into a staging register, an end that no swap touched.
-- The main flow alone ends one hold miss short (-1.1 ps at FF on the chip enable of weight bank 4, base variant of
-  R16, read again by R17's ECO stage): the repair after global route had brought it to +15 ps. On extracted wires the SRAM's clock comes
+- The ECO stage's hold swaps work to a margin of 10 ps in its session but add buffers only for ends below zero. On
+  R23 they stopped at +3.0 ps, and sign-off read +3.2 ps at FF on the scan input of
+  ``u_sequencer.broadcast_element[2]``.
+- The main flow alone ends with misses that the ECO stage closes. On R23's base variant the flow's final report reads
+  hold -1.8 ps at FF into weight bank 5 and setup -17.6 ps at SS against the flow's bound on the host read return.
+  In R16 it was one hold miss (-1.1 ps at FF on the chip enable of weight bank 4): the repair after global route had
+  brought it to +15 ps. On extracted wires the SRAM's clock comes
   18.2 ps after its launching flop's, against 2.6 ps in global route's estimate, and the data path is 8 ps shorter
   (probe on the base variant's databases, run record R16). The estimate's capacitance on the register trunk's
   double-spaced M4 and M5 wires is about 1.5 times the extraction's (``make wire-rc-fit``, run record R17). Only the
   ECO stage closes it. Setup on the base variant passes at +25.0 ps.
 - Wires over an SRAM read less capacitance in the SPEF than elsewhere (0.118 against 0.166 fF/um on M5). Whether
   the extraction counts the SRAM abstracts' metal under them was not checked.
-- The clock tree spreads ``core_clk`` over 104.4 ps at SS (R16 and R17), against the plan's 30 ps about the median; the gated
-  branches of the MAC array come latest.
+- The clock tree spreads ``core_clk`` over 61.3 ps at SS (R23; R17: 104.4 ps), against the plan's 30 ps about the
+  median.
 - The view read-back's figures of model accuracy against sign-off (integration notes, section 8) were read on R09's
-  views and not measured again on R15, R16 or R17.
+  views and not measured again on R15, R16, R17 or R23.

@@ -38,8 +38,8 @@ Point                              Setup WNS / TNS   Setup fast  Hold slow      
 =================================  ================  ==========  ===================  ==========
 Clock trees, before repair         -78.1 / -4,542    +212.6      -139.9               -125.1
 Clock trees, after repair          -0.0              +212.6      -2.8                 -59.3
-Global route, before repair        -42.5 / -3,715                -72.4 (worst)       
-Global route, after repair         +0.014                        +11.7 (worst)       
+Global route, before repair        -42.5 / -3,715                -72.4 (worst)
+Global route, after repair         +0.014                        +11.7 (worst)
 =================================  ================  ==========  ===================  ==========
 
 Detailed routing ended clean. Its markers fell over seven passes as follows, mostly M2 end-of-line, short and

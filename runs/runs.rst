@@ -29,6 +29,7 @@ R19   bcbac41    make signoff         24     +3.5          0.0           +5.5   
 R20   902a076    make signoff         24     +3.5          0.0           +5.5   0         0      60,921 um2
 R21   526e5df    make signoff         24     +3.9          0.0           +5.3   0         0      60,921 um2
 R22   f76d659    Sign-off, ECO        24     +27.5         0.0           +10.5  0         0      60,921 um2
+R23   288f939    make signoff         24     +26.6         0.0           +3.2   0         0      60,921 um2
 ====  =========  ===================  =====  ============  ============  =====  ========  =====  ==============
 
 R05 is timed by the flow's final report with extracted parasitics (hold at the fast corner), and its DRC count is
@@ -52,3 +53,6 @@ on the planted SLVT fault at the spare cells (run record R19, sections 11 and 12
 a fresh clone, timed by sign-off on its ECO variant; its own checks failed on the scan shift simulation's compile
 (run record R21). R22's ``make signoff`` stopped in its ECO stage for lack of memory; the ECO stage and the later steps
 were run by hand, and it is timed by sign-off on its ECO variant (run record R22).
+R23 is one ``make signoff`` from a fresh clone with the weight window change, timed by sign-off on its ECO variant;
+its sign-off run failed only on the record, which the RTL change moved, and was made again with ``--record`` (run
+record R23), the run of release 1.2.
