@@ -21,11 +21,12 @@ Release  Commit   Run     How the release was built
 1.1      1ed244f  R17     R16 built the release from 9249d31 (flow) and f5e8f25 (ECO stage). R17 ran ``make
                           signoff`` at 1ed244f in a fresh clone from an empty build folder to its end and repeated
                           R16's databases to the checksum.
-1.2      288f939  R23     R23 ran ``make signoff`` in a fresh clone from an empty build folder to its end. The
+1.2      f47648f  R23     R23 ran ``make signoff`` in a fresh clone from an empty build folder to its end. The
                           clone started at 8109838 and took 288f939 during the tree stage; the commits in between
                           change only documents and the testbench, which no flow stage reads. The sign-off run
                           failed on its record alone, since the RTL change moved the recorded figures, and was run
-                          again with ``--record`` on the same databases (run record R23, section 3).
+                          again with ``--record`` on the same databases (run record R23, section 3). f47648f adds that
+                          record to 288f939.
 =======  =======  ======  ============================================================================================
 
 Release 1.2 is the current release. Its sign-off verdict is SIGNOFF PASS with 28 checks passed on the variant ``eco``, from the run with ``--record``; the release check (``--release``, with the planted faults) was not run on R23. Release 1.1 ended SIGNOFF PASS with
